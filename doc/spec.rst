@@ -1,0 +1,501 @@
+Issime-FCE specification
+========================
+
+Issime-FCE is the loss head of a training core. It holds an 8-token tile of
+hidden vectors and streams the output-projection weights past it twice. The
+first pass finds each token's log-sum-exp and loss. The second pass recomputes
+every logit, turns it into a BF16 logit gradient, and accumulates the gradients
+of the hidden tile (dHidden) and of each weight row (dWeight). Full logits never
+leave the block, so they never reach HBM. There is one block per compute core
+and 64 per die.
+
+The block is hardened as one flat ASAP7 macro, ``issime_fce``, closed at
+1.0 GHz at the slow corner (SS, 0.63 V, 100 C). What is seen at its ports and
+registers is specified in the Issime-FCE interface specification. This
+document is the plan behind it: arithmetic, schedule, units, memories,
+clocking, floorplan and power.
+
+Tile sequence
+-------------
+
+#. Software writes the configuration over AHB-Lite and sets ``START``.
+#. The hidden stream delivers the tile. Two beats of targets (four 32-bit
+   vocabulary indices each) come first, then 8 x W beats of BF16 hidden
+   values, token-major, where W = H/8 is the number of 128-bit words in one
+   hidden vector of size H.
+#. Pass 1. The weight stream delivers the V weight rows, W beats each. For
+   each row we compute 8 logits and update each token's running maximum and
+   sum of exponentials. After the last row we form log-sum-exp, the target
+   logit and the loss, and send one loss word per token.
+#. Pass 2. The weight stream delivers the same V rows again. For each row we
+   recompute the 8 logits, form the 8 BF16 gradients, update dHidden by
+   read-modify-write, and send one FP32 dWeight row (W beats of 256 bits).
+#. After the last row the 8 dHidden rows are sent on the gradient stream. The
+   next tile needs no clear, because its first pass-2 row writes dHidden
+   instead of adding to it.
+
+A token is inactive when its mask bit is 0 or its target equals the ignore
+index. It reports a loss word of zero and contributes no gradient. Inactive
+tokens keep their cycles, so the schedule does not depend on the mask, and
+their slots are clock-gated instead. A gated slot writes nothing, so the drain
+sends zero beats for an inactive token without reading its buffer, and every
+accumulation starts by loading its first active term rather than adding to a
+register.
+
+Arithmetic
+----------
+
+Number formats
+~~~~~~~~~~~~~~
+
+BF16 is 1 sign, 8 exponent and 7 fraction bits. FP32 is 1, 8 and 23. Both use
+exponent bias 127. The rules below apply to every operation of the block, and
+the reference model (``model/fce_model.py``) implements them with integer
+arithmetic only.
+
+- Rounding is round-to-nearest-even.
+- An input with a zero exponent field (zero or subnormal) is taken as a zero of
+  the same sign.
+- A result is rounded as if the exponent range were unbounded. If its biased
+  exponent is then below 1, it becomes a zero of the result's sign. If it is
+  255 or more, it becomes an infinity of that sign.
+- Every NaN result is the canonical quiet NaN, 0x7FC00000 in FP32 and 0x7FC0 in
+  BF16. A NaN input gives a NaN result.
+- An exact zero sum is +0, except that (-0) + (-0) is -0.
+- Infinity minus infinity is NaN. Infinity plus a finite value is that
+  infinity.
+
+Products
+~~~~~~~~
+
+A BF16 x BF16 product has a significand of at most 16 bits, so it is exact in
+FP32 except for overflow and underflow. A product with a zero operand (an
+exponent field of zero) is a zero whose sign is the XOR of the operand signs,
+whatever the other operand is. This is the zero-operand rule of the power plan,
+and it also applies when the other operand is an infinity or NaN.
+
+Other products (the statistics unit's and the gradient unit's) follow IEEE 754
+with the rules above. For the gradient the exact product is rounded once,
+straight to BF16.
+
+Fixed orders
+~~~~~~~~~~~~
+
+The orders below are part of the specification, because FP32 addition is not
+associative.
+
+Word sum
+   The 8 products p0 to p7 of one 128-bit word are added as
+   ((p0+p1)+(p2+p3))+((p4+p5)+(p6+p7)).
+
+Logit
+   The word sums of one token go round-robin into 4 partial sums: word g is
+   added into partial g mod 4, and each partial starts from +0, so the first
+   term is added to +0. The logit is (P0+P1)+(P2+P3).
+
+Statistics
+   At the first row a token loads m = z and s = 1.0. At every later row,
+   m' = z if z > m (an IEEE comparison, false when either is NaN), else m, and
+   s' = s x exp(m - m') + exp(z - m'). The product is rounded to FP32 before the
+   sum. At the end of pass 1, lse = m + log(s) and loss = lse - t, where t is
+   the logit of the token's target row. A target outside 0 to V-1 that is not
+   the ignore index leaves t at +0.
+
+Gradient
+   d = exp(z - lse) - 1.0 at the target row and d = exp(z - lse) elsewhere,
+   formed in FP32. The gradient is the exact product d x loss_scale rounded
+   once to BF16, so the rounder sees the full product with its sticky bit.
+   For example exp(z - lse) = 0x3EAE6000 and loss_scale = 0x3EAAAAAB give
+   0x3DE9, while rounding through FP32 would give the tie 0x3DE88000 and then
+   0x3DE8.
+
+dHidden
+   dH[t][i] is the sum over rows v of g[t][v] x w[v][i], added in vocabulary
+   order and starting from the first row's product.
+
+dWeight
+   Each lane group sums the products g[t] x h[t][i] of its active tokens in
+   token order, loading the first. Group A takes tokens 0 to 3 and group B
+   tokens 4 to 7. A group with no active token gives +0. The row value is
+   group A's sum plus group B's.
+
+Exponential
+~~~~~~~~~~~
+
+exp(x) is computed from the FP32 bits of x with integers, as follows. All
+shifts of negative numbers are arithmetic, so they round toward minus
+infinity.
+
+#. A NaN gives NaN. A zero exponent field gives 1.0 (0x3F800000).
+#. If the biased exponent is 134 or more (|x| >= 128), a negative x gives +0
+   and a positive x gives +infinity.
+#. X is |x| x 2^16 truncated to an integer, negated when x is negative, so
+   |X| < 2^23.
+#. Y = (X x 12102203) >> 23. The constant is log2(e) x 2^23 rounded.
+#. n = Y >> 16 and f = Y mod 2^16 (0 <= f < 2^16).
+#. i = f >> 10 and u = f mod 2^10.
+#. P = 2^23 + ((u x 5814540) >> 16) + ((u x u x 2015166) >> 32). The constants
+   are ln 2 x 2^23 and (ln 2)^2 / 2 x 2^23, rounded.
+#. R = (T[i] x P) >> 23, where T[i] = round(2^(i/64) x 2^23).
+#. If R >= 2^24, R = R >> 1 and n = n + 1.
+#. If n + 127 >= 255 the result is +infinity. If n + 127 <= 0 it is +0.
+   Otherwise it is the FP32 number with biased exponent n + 127 and fraction
+   R mod 2^23.
+
+The table T has 64 entries of 24 bits. The error against the true exponential
+is below 2^-21 relative, far inside the BF16 gradient's precision.
+
+Logarithm
+~~~~~~~~~
+
+log(s) is used only at the end of pass 1, once per token, so it is computed by
+a slow shift-and-add recurrence.
+
+#. A NaN or a negative non-zero s gives NaN. A zero exponent field gives
+   -infinity (0xFF800000). +infinity gives +infinity.
+#. e = biased exponent - 127 and M = 2^23 + fraction.
+#. If the fraction is zero, Lm = 0. Otherwise x = M and a = 0, and for k = 1 to
+   24: if x + (x >> k) <= 2^24, then x = x + (x >> k) and a = a + C[k], where
+   C[k] = round(ln(1 + 2^-k) x 2^30). Then
+   Lm = 744261118 - a - ((2^24 - x) << 6). The constant is ln 2 x 2^30.
+#. L = e x 744261118 + Lm is the logarithm in units of 2^-30. It is converted to
+   FP32 with round-to-nearest-even. L = 0 gives +0.
+
+Schedule and throughput
+-----------------------
+
+The multipliers of the dot-product array serve every phase. A row of pass 1
+has one phase and a row of pass 2 has three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Pass
+     - Work
+     - Cycles
+   * - Logits
+     - 1
+     - 8 token slots, one weight and one hidden word a cycle
+     - 8 L
+   * - Recompute
+     - 2
+     - as in pass 1
+     - 8 L
+   * - dHidden
+     - 2
+     - 4 token pairs, each for W words, 16/LANES cycles a word
+     - 64 W / LANES
+   * - dWeight
+     - 2
+     - W words, 4 tokens a group, 64/LANES cycles a word
+     - 64 W / LANES
+
+The token slot is L = max(W, 64) cycles. In a slot the sequencer reads the
+token's W words in W cycles and then waits. The floor of 64 gives the
+iterative statistics and gradient units time to finish a token before the next
+one arrives. So the row time, summed over both passes, is
+16 L + 128 W / LANES cycles. At H = 1,024 (W = 128, L = 128) this is 4,096
+cycles with 8 lanes and 6,144 with 4. Below H = 512 the dHidden phase can
+also wait a few cycles for a token's gradient.
+
+Pass 1 is followed by a finishing step of a few hundred cycles that forms the
+8 losses. The tile ends with the dHidden drain of 8 W beats. Weight stalls are
+not counted in the row time.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - Top
+     - ``issime_fce``
+     - both
+     - Ports, unit wiring, macros, clock gates, scan ports
+   * - Register file
+     - ``fce_regs``
+     - fabric
+     - AHB-Lite slave, configuration, start and status
+   * - Clock crossing
+     - ``fce_cdc``
+     - both
+     - Start request and its acknowledge, core state, configuration capture
+   * - Sequencer
+     - ``fce_seq``
+     - core
+     - Tile, pass, row, phase, token and word counters, addresses, issue
+       control
+   * - Weight input
+     - ``fce_weight_in``
+     - core
+     - Weight stream into the ping-pong buffers, row-ready flags
+   * - Hidden input
+     - ``fce_hidden_in``
+     - core
+     - Target registers, hidden stream into the hidden buffers
+   * - Dot-product array
+     - ``fce_dot``
+     - core
+     - Operand registers, 8 BF16 multipliers, word adder tree, 4 partial sums
+   * - Statistics
+     - ``fce_stats``
+     - core
+     - Running maximum and sum, log-sum-exp, target logit, loss
+   * - Gradient
+     - ``fce_grad``
+     - core
+     - Softmax minus one-hot, loss scale, BF16 rounding
+   * - Lane group
+     - ``fce_lane_group`` x 2
+     - core
+     - LANES/2 FP32 adder lanes each, dHidden read-modify-write, dWeight sums
+   * - Output
+     - ``fce_grad_out``, ``fce_loss_out``
+     - core
+     - Gradient and loss queues and streams
+   * - Arithmetic
+     - ``fce_bf16_mul``, ``fce_fp32_add``, ``fce_fp32_mul``, ``fce_exp``,
+       ``fce_log``
+     - core
+     - Shared datapath blocks
+   * - Wrappers
+     - ``fce_sram_256x128``, ``fce_sram_256x256``, ``fce_clock_gate``,
+       ``fce_sync``, ``fce_reset_sync``
+     -
+     - Macros, clock gates and synchronizers
+
+LANES is the sizing parameter of the top, 4 or 8. A memory word holds 8
+values and each lane group takes half of the lanes.
+
+Issue control and the stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the sequencer ever waits. Every unit behind it runs each operation that
+the sequencer issued to completion, one fixed latency later, and is told by a
+valid bit that travels with the operation. We do not freeze the pipeline,
+because a freeze must reach every register of the block within one cycle from
+one place, and because it can hold finished results back from the user (a
+user that waits for a dWeight row before sending the next weight row would
+deadlock the block).
+
+The sequencer stops issuing in three cases:
+
+- The next row's weights are not yet complete in their buffer. This is decided
+  two cycles ahead into the ``stall`` register, so the sequencer never issues a
+  read of an incomplete row. Work already issued drains into the output queues
+  while the sequencer waits.
+- The gradient queue has no free entry for the beat that the next dWeight or
+  drain operation will produce. Each issued beat takes a credit, and a credit
+  returns when its beat leaves on the stream, so the queue never overflows.
+- In the dHidden phase, the gradient of the next token pair is not ready yet.
+  At H of 512 and above this never happens.
+
+Weight buffers
+~~~~~~~~~~~~~~
+
+Weight rows alternate between the two buffers by delivered row (row k of the
+tile's 2V rows goes to buffer k mod 2), so an odd V costs no wait at the pass
+boundary. A buffer is free, filling, or full. It is filled only while free or
+filling and read only while full. It becomes free again only after the operand
+registers have captured the last word read from it, which is two cycles after
+that read is issued. In pass 1 that is the last read of the logits phase, and
+in pass 2 the last read of the dHidden phase, since the dWeight phase reads
+only the hidden buffers. A buffer therefore never sees a read and a write in
+the same cycle, and the wrapper asserts this.
+
+dHidden read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the dHidden phase both lane groups work on the same weight word, group A
+on token t of pair t (0 to 3) and group B on token t + 4. A group multiplies
+the token's gradient by the word's 8 weights and adds them to the 8 FP32
+values of the token's dHidden word, LANES/2 values a cycle, so a word takes
+16/LANES cycles. Each dHidden buffer word is read once and written once in
+that time. The distance from read to write is odd, so the single-port macro
+never gets a read and a write in one cycle. At the first row of pass 2 the
+products are written without a read.
+
+dWeight sums
+~~~~~~~~~~~~
+
+In the dWeight phase each group reads its tokens' hidden words from its own
+two hidden buffers and sums g[t] x h[t][i] over its active tokens, for LANES/2
+indices a cycle. The output stage adds the two groups' sums and queues one
+256-bit beat per word.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Contents
+   * - ``u_weight_buf0``, ``u_weight_buf1``
+     - fakeram_256x128
+     - 16.72 x 84
+     - One weight row each, word g at address g
+   * - ``u_hidden_buf0`` to ``u_hidden_buf3``
+     - fakeram_256x128
+     - 16.72 x 84
+     - Buffer k holds token 2k at addresses 0 to W-1 and token 2k+1 at 128 to
+       127+W
+   * - ``u_dhidden_buf0`` to ``u_dhidden_buf3``
+     - fakeram7_256x256
+     - 33.25 x 84
+     - Buffer k holds dHidden of tokens 2k and 2k+1, laid out as the hidden
+       buffers, 8 FP32 a word
+
+Element j of a word lies in bits 16j+15 to 16j (BF16) or 32j+31 to 32j (FP32).
+The instances are wrappers (``fce_sram_256x128`` and ``fce_sram_256x256``),
+each around one macro instance named ``u_macro``.
+
+The macros are single-port, with a 218 ps clock-to-output, 50 ps setup and
+50 ps hold. They have a typical view only, which we time with a 10% derate, and
+all their pins lie on the left edge on M4. They have no write mask, so every
+write is a whole word. The kit's Verilog models OR a write into the old word,
+so the project has its own overwrite models (``tb/macros``), which are the
+macro models in every simulation and in sign-off. Like the kit's, they drive X
+on ``rd_out`` after a cycle without ``ce_in``, so every read is captured in the
+next cycle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 1.0 ns
+     - Everything but the register file
+   * - ``fabric_clk``
+     - 2.5 ns
+     - AHB-Lite register file, asynchronous to ``core_clk``
+
+Uncertainty is 30 ps for setup and 8 ps for hold in both modes. OCV derates
+are 5% early and late on cells and nets, and 10% on the macros.
+
+``core_rst_n`` and ``fabric_rst_n`` are active low. Each is synchronized into
+its own domain, assertion as well as release, by two flip-flops
+(``fce_reset_sync``) followed by the domain's reset register. The ports close
+on the synchronizer's output, one clock edge before the logic behind them
+enters reset on the reset register, and open again only after the reset
+register has released. A port therefore changes only on a clock edge of its own
+domain, and no port accepts a transfer while the logic behind it is in reset.
+Functional registers reset synchronously, so every clock-gate enable is forced
+on while its domain's reset register is asserted, and a reset must last at
+least 4 cycles of its clock. What a reset of one domain alone does is given in
+the interface specification.
+
+The configuration crosses from the fabric domain to the core as held data. It
+may change only while the block is not busy, and the core samples it when it
+sees the synchronized start request. The request and acknowledge are levels
+(a four-phase handshake), and the core also reports, through synchronizers,
+whether it is idle and whether it has lost a tile to a reset. So a reset of
+either domain alone ends in a defined state on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``scan_mode`` = 0, ``scan_en`` = 0
+     - both at their periods
+   * - ``shift``
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+     - both at 10 ns (100 MHz)
+
+Scan uses 8 chains on ``core_clk`` and 1 on ``fabric_clk``, stitched by
+location. ASAP7 scan flip-flops have no asynchronous reset, which is why the
+functional registers reset synchronously. Reset synchronizers and the first
+stages of synchronizers stay off the chains, and ``scan_mode`` bypasses the
+reset synchronizers. Clock gates take ``scan_en`` on their test enable. The
+scan ports stand in the RTL, ``scan_out`` tied low until the chains are
+stitched.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.6:1 with the northeast corner notched,
+35% of the width by 40% of the height, for the core's vector register file.
+The starting utilization is 52%, counted as standard cells plus macros over
+the L-shaped core. The macros take 19,600 um2. The outline is derived from the
+first synthesis and fixed at RTL freeze. The run records give the figures.
+
+The die is two macros tall and all macro pins lie on one vertical edge, so
+the macros stand in columns with their pins facing vertical logic channels.
+West to east:
+
+- The weight buffers stand on the west edge, mirrored so that their pins face
+  channel A. The weight input pins use M4 in the gap between the buffers and
+  M6 over them.
+- Channel A holds the weight write path, the operand registers next to the
+  macro pins, the multipliers, the word tree and the partial sums. Hidden
+  buffers 0 and 1 face it. Buffers 2 and 3 face channel B, and their words
+  cross the macro pair on M6.
+- Channel B holds lane group A facing dHidden buffers 0 and 1. Channel S holds
+  the sequencer, statistics, gradient, register file and clock crossing, and
+  the pipeline registers that carry products east.
+- The east leg holds lane group B between dHidden buffers 2 and 3 and in the
+  band above them, and the output stage in that band. The output strip on the
+  east edge is a fixed 18 um wide, so its rows stay over 14 um after the 2 um
+  row halo beside dHidden buffer 3 and get taps. Channel C takes the rest.
+- Macros sit flush with the core edges, and stacked pairs leave 24 um between
+  them.
+
+Weight pins are on the west edge. Hidden, AHB-Lite, clocks, resets and scan
+pins are on the south edge. Gradient and loss pins are on the east edge below
+the notch. No pin lies on the north edge or the notch edges. Signals use M1 to
+M7.
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and M7 and M8 straps at the
+top. The block's supply pins are its M8 straps. Macros join the grid at M5 over
+their M4 supply pins. IR drop is judged at full-load power with each
+256x256 macro counted at 5 mW and each 256x128 at 3 mW, fed at the points that
+the integration notes state.
+
+Power plan
+----------
+
+Clock gating has three levels.
+
+#. Block. One gate per region turns off the datapath when no tile is active.
+   Stream handshakes, the sequencer and the crossings stay on.
+#. Phase. Multipliers, tree, statistics, gradient, each lane group, the output
+   stage and each macro are enabled only in the phases and cycles that use
+   them.
+#. Operand. An inactive token's slot reads no memory and clocks no operand,
+   multiplier or lane register. A zero BF16 operand (exponent field zero) holds
+   that multiplier's operand register and forces a zero product.
+
+Enables are computed one cycle early and registered beside their gate,
+because the clock tree puts each gate ahead of the registers that launch its
+enable. The zero test sits on the memory-to-operand-register path, which then
+holds only the read, the wire and a short exponent test. The multiplier
+starts from the register. The gating depths follow *An Information Aware
+Power Management Bus* (section 3.3, the slave module's clock gating at several
+depths), and the zero-operand test follows the zero-weight detection of the
+ReGate article on NPU power gating (section 2.2).
+
+The macro clock pins are clocked about 50 ps earlier than the registers that
+drive them. For a register driving a macro input, an earlier capture clock
+eases the macro's 55 ps derated hold, while the read path, launched earlier,
+gains the same time. The setup loss falls on the short register-to-macro input
+paths.
+
+Idle power (clock running, no tile queued) must be at most 15% of full load,
+and a tile with 4 of 8 tokens masked at most 60%. Both are standard-cell power
+at the typical corner from testbench activity on the final netlist, over the
+same steady-state window of rows.
