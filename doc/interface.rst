@@ -229,9 +229,10 @@ Access rules:
 
 - A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``
   are high. NONSEQ and SEQ are treated alike.
-- Writes complete with no wait state. Reads take one wait state, and the read
-  data are sampled at the end of that first data-phase cycle, so a read that
-  follows a write to the same register returns the new value.
+- Every transfer has one wait state. The register file samples the write data
+  and the register read at the end of the first data-phase cycle, and answers
+  in the second, so a read that follows a write to the same register returns
+  the new value.
 - An ERROR response takes two cycles, as AHB-Lite requires, and changes no
   register. It is given for an address above 0x1C, an ``ahb_hsize`` other than
   word (2), an address that is not word aligned, a write to ``STATUS`` or
@@ -311,10 +312,11 @@ clocks must run during it. Both resets are taken in at a clock edge of their
 own domain, so the ports change only on clock edges.
 
 Core reset alone
-   The tile is lost. Within 3 ``core_clk`` edges of ``core_rst_n`` falling,
-   ``weight_tready``, ``hidden_tready``, ``grad_tvalid`` and ``loss_valid``
-   fall, and queued beats are discarded. The register file sets ``ABORTED``
-   and clears ``BUSY`` within about 6 ``fabric_clk`` cycles, and the
+   The tile is lost. At the third or fourth ``core_clk`` edge after
+   ``core_rst_n`` falls, ``weight_tready``, ``hidden_tready``, ``grad_tvalid``
+   and ``loss_valid`` fall, and queued beats are discarded. A beat can still
+   move at an earlier edge. The register file sets ``ABORTED`` and clears
+   ``BUSY`` within 10 ``fabric_clk`` cycles of the reset's assertion, and the
    configuration registers keep their values. After the reset the core is
    idle and a new ``START`` runs a full tile. A ``START`` written while the
    core is still in reset sets ``BUSY`` and runs once the core is out of
@@ -332,10 +334,19 @@ AHB-Lite during a fabric reset
    An address phase taken while the register file is in reset (possible when
    another slave's data phase drives ``ahb_hready`` high) is recorded by
    registers that the reset does not clear. Its data phase is held with
-   ``ahb_hreadyout`` low until the reset ends, and then answered with an
-   ERROR response, so the master never believes that a lost access was
-   done. Without such a transfer ``ahb_hreadyout`` stays high during reset.
-   An access in the first cycle after the reset ends completes normally.
+   ``ahb_hreadyout`` low until the reset ends, and the access is then
+   performed as usual. So an access in the first cycle after ``fabric_rst_n``
+   rises completes normally, a few wait states later. Without such a transfer
+   ``ahb_hreadyout`` stays high during reset. Note that a master must not
+   wait on this block for its own reset to end, since the held data phase
+   keeps ``ahb_hready`` low for the rest of the bus.
+
+Stream partners after a reset
+   The block counts beats and does not resynchronize on ``tlast``. A reset or
+   abort in mid-tile leaves the partners mid-frame, so the integrator must
+   reset or flush the weight and hidden sources and the gradient and loss
+   sinks together with ``core_rst_n``, and after a fabric reset that aborts a
+   tile. A row cut short by an abort ends without ``grad_tlast``.
 
 Scan
 ----

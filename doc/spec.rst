@@ -35,7 +35,7 @@ Tile sequence
    instead of adding to it.
 
 A token is inactive when its mask bit is 0 or its target equals the ignore
-index. It reports a loss word of zero and contributes no gradient. Inactive
+index (compared as unsigned 32-bit values, the ignore test first). It reports a loss word of zero and contributes no gradient. Inactive
 tokens keep their cycles, so the schedule does not depend on the mask, and
 their slots are clock-gated instead. A gated slot writes nothing, so the drain
 sends zero beats for an inactive token without reading its buffer, and every
@@ -75,7 +75,7 @@ whatever the other operand is. This is the zero-operand rule of the power plan,
 and it also applies when the other operand is an infinity or NaN.
 
 Other products (the statistics unit's and the gradient unit's) follow IEEE 754
-with the rules above. For the gradient the exact product is rounded once,
+with the rules above, so there an infinity times a zero is NaN. For the gradient the exact product is rounded once,
 straight to BF16.
 
 Fixed orders
@@ -142,8 +142,11 @@ infinity.
    Otherwise it is the FP32 number with biased exponent n + 127 and fraction
    R mod 2^23.
 
-The table T has 64 entries of 24 bits. The error against the true exponential
-is below 2^-21 relative, far inside the BF16 gradient's precision.
+The table T has 64 entries of 24 bits. Because X and Y keep 16 fraction bits,
+the error against the true exponential reaches 2^-15 relative (exp(1.0) gives
+0x402DF81B against the correctly rounded 0x402DF854). That is well inside the
+BF16 gradient's precision, and the statistics only need the loss to about
+five digits. Note that a zero or subnormal x gives exactly 1.0.
 
 Logarithm
 ~~~~~~~~~
@@ -160,6 +163,11 @@ a slow shift-and-add recurrence.
    Lm = 744261118 - a - ((2^24 - x) << 6). The constant is ln 2 x 2^30.
 #. L = e x 744261118 + Lm is the logarithm in units of 2^-30. It is converted to
    FP32 with round-to-nearest-even. L = 0 gives +0.
+
+The result is up to about 1,040 units of 2^-30 (1e-6) below ln(s). Near
+s = 1 this can even change the sign, so lse can lie slightly below m and
+exp(z - lse) can slightly exceed 1.0 for the largest logit. A negative zero or
+negative subnormal s is a zero after the flush and gives -infinity.
 
 Schedule and throughput
 -----------------------
@@ -293,7 +301,10 @@ The sequencer stops issuing in three cases:
   drain operation will produce. Each issued beat takes a credit, and a credit
   returns when its beat leaves on the stream, so the queue never overflows.
 - In the dHidden phase, the gradient of the next token pair is not ready yet.
-  At H of 512 and above this never happens.
+  At H of 512 and above this never happens. The wait ends only in a cycle
+  that keeps the dHidden reads on their slot of 16/LANES cycles, because a
+  read issued one cycle off would meet a write of the previous pair on the
+  same single-port buffer.
 
 Weight buffers
 ~~~~~~~~~~~~~~
@@ -398,8 +409,12 @@ least 4 cycles of its clock. What a reset of one domain alone does is given in
 the interface specification.
 
 The configuration crosses from the fabric domain to the core as held data. It
-may change only while the block is not busy, and the core samples it when it
-sees the synchronized start request. The request and acknowledge are levels
+may change only while the block is not busy, and the core samples it once it
+has seen the synchronized start request high for 4 cycles, and it starts the
+tile only if the request is still high 4 cycles later. A fabric reset right
+after ``START`` drops the request and resets the configuration at the same
+edge, so this keeps the core from starting a tile on a configuration that is
+changing. The request and acknowledge are levels
 (a four-phase handshake), and the core also reports, through synchronizers,
 whether it is idle and whether it has lost a tile to a reset. So a reset of
 either domain alone ends in a defined state on both sides.
@@ -482,7 +497,8 @@ Clock gating has three levels.
 
 Enables are computed one cycle early and registered beside their gate,
 because the clock tree puts each gate ahead of the registers that launch its
-enable. The zero test sits on the memory-to-operand-register path, which then
+enable. The enable registers run on the ungated clock of their region, so a
+reset reaches them at once and turns every gate on. The zero test sits on the memory-to-operand-register path, which then
 holds only the read, the wire and a short exponent test. The multiplier
 starts from the register. The gating depths follow *An Information Aware
 Power Management Bus* (section 3.3, the slave module's clock gating at several
@@ -493,7 +509,9 @@ The macro clock pins are clocked about 50 ps earlier than the registers that
 drive them. For a register driving a macro input, an earlier capture clock
 eases the macro's 55 ps derated hold, while the read path, launched earlier,
 gains the same time. The setup loss falls on the short register-to-macro input
-paths.
+paths. At FF the tree's cells are about half as slow, so the offset shrinks
+to about 25 ps while the macros' derated hold stays 55 ps. The hold budget at
+the macro inputs is therefore made at FF, with delay cells planned there.
 
 Idle power (clock running, no tile queued) must be at most 15% of full load,
 and a tile with 4 of 8 tokens masked at most 60%. Both are standard-cell power

@@ -1,0 +1,264 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+were given only the requirements and the plan. Each worked concrete cases
+through it and reported only faults that it could show. The plan was fixed as
+below. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The kit's fakeram model ORs a write into the old word. A pass-2
+       write-back of 1.0 + 1.0 = 0x40000000 over 0x3F800000 reads back
+       0x7F800000, and weight row 2 over row 0 reads 0x3F80 OR 0x4000 = 0x7F80.
+     - high
+     - The project's own overwrite models, still X after a cycle without
+       ``ce_in``, are the macro models in every simulation and in sign-off.
+     - ``small`` (case rewrite, V = 4) and every run with V of 3 or more,
+       checked bit-exact
+   * - 2
+     - Tile 1 with mask 0xFF leaves token 4's dHidden sums. Tile 2 with mask
+       0x0F never writes token 4, so its drain would send the old sums, or X
+       after reset.
+     - high
+     - The drain sends zero beats for inactive tokens without reading the
+       buffer.
+     - ``masks``: 0xFF, 0x0F, 0xF0, 0xFE, 0x00 back to back
+   * - 3
+     - Mask 0x0F after a full tile leaves group B's lane registers unclocked,
+       so each dWeight value adds a stale sum. Mask 0xFE adds token 1 onto the
+       previous index's sum.
+     - high
+     - Every accumulation loads its first active term, and a group with no
+       active token gives +0.
+     - ``masks``
+   * - 4
+     - With ``grad_tready`` low in pass 2 the gates close. A core reset then
+       reaches gated registers with no edge, so a stale beat stays queued and
+       the next tile is one beat off.
+     - high
+     - Every gate enable is forced on while the reset register is asserted,
+       and a reset lasts at least 4 cycles.
+     - ``core_reset``: reset while outputs are backed up, then a full tile
+       bit-exact
+   * - 5
+     - Row r+1 is at beat 100 of 128 when row r ends. The sequencer reads the
+       same buffer in the cycle before a registered stall takes effect, so the
+       single-port macro gets a read and a write in one cycle.
+     - high
+     - The stall is decided two cycles ahead from the row to be read, no read
+       of an incomplete row is issued, and a buffer is filled only while free
+       or filling. The wrapper asserts that a read and a write never meet.
+     - ``starve`` with random gaps, bit-exact, and the wrapper assertion in
+       every run
+   * - 6
+     - ``weight_tready`` comes from a synchronous-reset register, so a beat
+       taken at the first edge after ``core_rst_n`` falls is dropped by the
+       resetting logic.
+     - high
+     - Both resets are taken in at a clock edge, and the ports close one edge
+       before the logic behind them enters reset.
+     - ``core_reset`` and ``fabric_reset``: resets at random phase in
+       mid-traffic, no handshake during reset, an access in the first cycle
+       after
+   * - 7
+     - A write to ``HIDDEN_SIZE`` in the AHB cycle after ``START`` lands while
+       the core samples the configuration. A status read right after start
+       returns idle.
+     - high
+     - The start write sets ``BUSY`` at the end of its data phase,
+       configuration writes while busy get ERROR and change nothing, and a
+       second start is ignored.
+     - ``ahb``: each register written in the cycle after start and during a
+       tile, status read in the next transfer
+   * - 8
+     - V = 3 with buffers chosen by vocabulary parity makes pass-2 row 0 wait
+       for buffer 0 and costs about 130 cycles a tile.
+     - medium
+     - Buffers alternate by delivered row.
+     - ``workload`` (V = 3) row time
+   * - 9
+     - exp(z - lse) = 0x3EAE6000 and loss scale 0x3EAAAAAB: the exact product
+       rounds to BF16 0x3DE9, but rounding through FP32 gives the tie
+       0x3DE88000 and then 0x3DE8.
+     - medium
+     - The exact product and its sticky bit go to the BF16 rounder, in the RTL
+       and in the model.
+     - Model test, and long loss-scale significands in ``random``
+   * - 10
+     - The east leg less DH2, DH3 and channel C leaves a 14.45 um strip, and
+       the 2 um row halo beside DH3 cuts its rows to 12.45 um, which get no
+       taps.
+     - medium
+     - The output strip is a fixed 18 um and channel C takes the rest.
+     - Floorplan check in CI (strip width, taps)
+   * - 11
+     - Every macro input needs 55 ps of derated hold plus 8 ps of uncertainty
+       at FF, and a register gives about 54 ps, so about 1,900 inputs need a
+       delay cell.
+     - medium
+     - The macro clock pins are clocked about 50 ps early (see case 6 of the
+       second review), and the rest is mended by delay cells at the pins.
+     - First full pass: hold at FF after the tree, hold cells counted
+   * - 12
+     - A stall register beside each region gate has its clock about 300 ps
+       ahead of the leaf flops that launch its sources, and the weight-starve
+       path misses.
+     - medium
+     - The stall now stops only the sequencer, so it drives no region gate.
+     - Placed timing of the stall paths
+
+Second review
+-------------
+
+A second reading of the plan and the requirements found the cases below.
+Nothing was run for them at the time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A starved row freezes the pipeline before the operand register has
+       captured the last word of the previous row, while that buffer is
+       already being refilled. The single-port buffer must both repeat the
+       read and take the write.
+     - high
+     - No freeze. A buffer becomes free only after the operand registers have
+       captured its last word.
+     - ``starve``: a row starved at its start, then resumed with back-to-back
+       beats across the row boundary
+   * - 2
+     - An AHB address phase taken while the register file is still in reset
+       is acknowledged with OKAY once reset ends, but nothing was written.
+     - high
+     - Address phases are recorded by registers that the reset does not
+       clear, the data phase is held until reset ends and answered with
+       ERROR.
+     - ``fabric_reset``
+   * - 3
+     - The asynchronous assertion of reset pulls ``weight_tready`` low in
+       mid-cycle, inside the neighbour's setup window.
+     - high
+     - Reset assertion is synchronized too, so ports change only on clock
+       edges.
+     - ``core_reset`` (port timing only at clock edges); structure of the
+       reset synchronizer
+   * - 4
+     - A core reset during a tile leaves ``BUSY`` set for ever. A fabric reset
+       during a tile lets the old tile's completion end the next one.
+     - high
+     - Four-phase handshake with ``lost`` and ``idle`` levels from the core.
+       A core reset ends the tile with ``ABORTED``, and a new start waits until
+       the core is idle.
+     - ``core_reset`` and ``fabric_reset``
+   * - 5
+     - A user that waits for a dWeight row before sending the next weight row
+       deadlocks a block that freezes every stage on a starved row. So does a
+       user that waits for the losses before pass 2.
+     - high
+     - Only the sequencer waits, and issued work drains to the output
+       queues. The losses do not depend on the weight stream.
+     - ``starve`` with such a source
+   * - 6
+     - Clocking the macros 50 ps late raises their input hold requirement by
+       50 ps, so every delay cell must supply more.
+     - medium
+     - The macros are clocked about 50 ps early, which eases input hold and
+       gives the read path the same time.
+     - First full pass: hold at FF after the tree
+
+Review of the revised plan
+--------------------------
+
+The fixes above changed the architecture in three ways: only the sequencer
+waits, both resets are taken in at clock edges with a four-phase handshake
+between the domains, and the macros are clocked early. A reader with no part
+in the plan reviewed the revised specification and interface against the
+requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With 8 lanes a dHidden word takes 2 cycles and the write trails the
+       read by an odd distance. A one-cycle wait for a token pair's gradient
+       puts the next pair's first read on the cycle of the previous pair's
+       last write, and tokens 2 and 3 share a buffer.
+     - high
+     - A wait ends only on the read slot of the 16/LANES-cycle pattern.
+     - Wrapper assertion in every run, and ``small`` at H = 64
+   * - 2
+     - The core's state levels cross through separate synchronizers and can
+       arrive one fabric cycle apart, so a reset in mid-tile could look like
+       a completed tile.
+     - high
+     - The core's reset state shows ``lost`` without ``idle``, and the fabric
+       raises a request only when ``idle``, ``lost`` and ``acknowledge`` agree.
+       A completion is accepted only while the request is up.
+     - ``core_reset`` with resets at random phase
+   * - 3
+     - A zero-wait write cannot give an ERROR that depends on the write data,
+       because the response registers load before the data phase.
+     - medium
+     - Every transfer has one wait state, and the response is decided with
+       the write data in hand.
+     - ``ahb``: illegal ``HIDDEN_SIZE`` and ``VOCAB_COUNT`` writes
+   * - 4
+     - Accesses in the first cycles after ``fabric_rst_n`` rises are taken
+       while the register file is still in reset, so answering them with
+       ERROR fails the first access after reset.
+     - medium
+     - Such an access is held and then performed as usual.
+     - ``fabric_reset``: access in the first cycle after the reset ends
+   * - 5
+     - Holding ``ahb_hreadyout`` low during a long reset can lock a bus whose
+       master must release that reset.
+     - medium
+     - No fix in the block. The integration notes forbid a master to wait on
+       this block for its own reset to end.
+     - Integration notes
+   * - 6
+     - A fabric reset right after ``START`` drops the request and resets the
+       configuration at the same edge, so the core could sample a changing
+       configuration (H = 0) and start.
+     - medium
+     - The core starts only after the request has stayed high for 4 cycles
+       before and 4 cycles after it samples the configuration.
+     - ``fabric_reset``
+   * - 7
+     - After a reset of one domain the stream partners are left mid-frame,
+       and the block does not resynchronize on ``tlast``.
+     - medium
+     - No fix in the block. The partners must be reset or flushed with the
+       block, as the interface states.
+     - Integration notes
+   * - 8
+     - The early macro clock is built from tree cells that are about twice as
+       fast at FF, so the offset is about 25 ps there while the macros' hold
+       stays 55 ps. Register-to-macro hold fails by 3 to 11 ps at FF.
+     - low
+     - The hold budget is made at FF, with delay cells at the macro inputs.
+     - First full pass: hold at FF after the tree
