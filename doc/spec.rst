@@ -95,7 +95,8 @@ Logit
 
 Statistics
    At the first row a token loads m = z and s = 1.0. At every later row,
-   m' = z if z > m (an IEEE comparison, false when either is NaN), else m, and
+   m' = z if z > m (an IEEE comparison of the flushed values, false when
+   either is NaN), else m, and
    s' = s x exp(m - m') + exp(z - m'). The product is rounded to FP32 before the
    sum. At the end of pass 1, lse = m + log(s) and loss = lse - t, where t is
    the logit of the token's target row. A target outside 0 to V-1 that is not
@@ -154,7 +155,7 @@ Logarithm
 log(s) is used only at the end of pass 1, once per token, so it is computed by
 a slow shift-and-add recurrence.
 
-#. A NaN or a negative non-zero s gives NaN. A zero exponent field gives
+#. A NaN, or a negative s with a non-zero exponent field, gives NaN. A zero exponent field gives
    -infinity (0xFF800000). +infinity gives +infinity.
 #. e = biased exponent - 127 and M = 2^23 + fraction.
 #. If the fraction is zero, Lm = 0. Otherwise x = M and a = 0, and for k = 1 to

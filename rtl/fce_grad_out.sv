@@ -1,0 +1,225 @@
+// Gradient output stage. A dWeight beat is group A's word sum plus group B's,
+// which one adder forms element by element at a fixed time after the word's
+// first step. A dHidden beat is a lane group's read of its dHidden buffer, or
+// zero for an inactive token. The beats wait in a queue whose head is the
+// stream's output register, and the sequencer holds one credit per entry.
+
+module fce_grad_out
+  import fce_pkg::*;
+#(
+  parameter int LANES = 8
+) (
+  input  logic         core_clk,
+  input  logic         region_clk,
+  input  logic         reset,
+  input  logic         port_reset,
+  input  logic         scan_en,
+  input  logic         aborting,
+
+  input  op_t          op,
+  input  logic [255:0] sum_word_a,
+  input  logic [255:0] sum_word_b,
+  input  logic         sum_valid_a,
+  input  logic         sum_valid_b,
+  input  logic [255:0] drain_word_a,
+  input  logic [255:0] drain_word_b,
+
+  output logic [255:0] grad_tdata,
+  output logic         grad_tvalid,
+  input  logic         grad_tready,
+  output logic         grad_tlast,
+  output logic         grad_tuser,
+  output logic         beat_taken,
+  output logic         busy
+);
+
+  localparam int WORD_STEPS = 64 / LANES;
+
+  // Counted in edges from a dWeight word's first step (edge 1), group A's
+  // sums are taken at WORD_STEPS + 8 and group B's at WORD_STEPS + 9.
+  // Element i is added at WORD_STEPS + 10 + i and the beat is pushed at
+  // WORD_STEPS + 19. A drain beat is pushed at edge 7.
+  localparam int TAKE_A_STAGE = WORD_STEPS + 7;
+  localparam int TAKE_B_STAGE = WORD_STEPS + 8;
+  localparam int WORD_PUSH_STAGE = WORD_STEPS + 18;
+  localparam int DRAIN_PUSH_STAGE = 6;
+
+  // Beat markers
+  logic [WORD_PUSH_STAGE:2]  word_marker;
+  logic [WORD_PUSH_STAGE:2]  word_last;
+  logic [DRAIN_PUSH_STAGE:2] drain_marker;
+  logic [DRAIN_PUSH_STAGE:2] drain_zero;
+  logic [DRAIN_PUSH_STAGE:2] drain_group_b;
+  logic [DRAIN_PUSH_STAGE:2] drain_last;
+
+  always_ff @(posedge region_clk) begin
+    if (reset) begin
+      word_marker <= '0;
+      drain_marker <= '0;
+    end else begin
+      word_marker <= {word_marker[WORD_PUSH_STAGE-1:2], op.beat && op.kind == OP_DWEIGHT};
+      drain_marker <= {drain_marker[DRAIN_PUSH_STAGE-1:2], op.beat && op.kind == OP_DRAIN};
+    end
+  end
+
+  always_ff @(posedge region_clk) begin
+    word_last <= {word_last[WORD_PUSH_STAGE-1:2], op.last_word};
+    drain_zero <= {drain_zero[DRAIN_PUSH_STAGE-1:2], !op.valid};
+    drain_group_b <= {drain_group_b[DRAIN_PUSH_STAGE-1:2], op.group_b};
+    drain_last <= {drain_last[DRAIN_PUSH_STAGE-1:2], op.last_word};
+  end
+
+  // Row value adder, clocked from group A's take to the last element's sum
+  logic add_enable;
+  logic add_clk;
+
+  always_ff @(posedge core_clk) begin
+    add_enable <= word_marker[TAKE_A_STAGE+9:TAKE_A_STAGE-1] != '0 || reset;
+  end
+
+  fce_clock_gate u_add_gate (
+    .clk         (core_clk),
+    .enable      (add_enable),
+    .test_enable (scan_en),
+    .gated_clk   (add_clk)
+  );
+
+  // Group sums, shifted out one element a cycle. A group without an active
+  // token hands in nothing and gives +0. With 8 lanes the next word's sums
+  // of group A arrive while element 7 is still to be added, so group A has
+  // a ninth slot that keeps it for that cycle.
+  logic [31:0] group_a [9];
+  logic [31:0] group_b [8];
+
+  always_ff @(posedge add_clk) begin
+    group_a[0] <= group_a[1];
+    if (word_marker[TAKE_A_STAGE]) begin
+      for (int element = 0; element < 8; element++) begin
+        group_a[element + 1] <= sum_valid_a ? sum_word_a[32 * element +: 32] : 32'd0;
+      end
+    end else begin
+      for (int element = 1; element < 8; element++) begin
+        group_a[element] <= group_a[element + 1];
+      end
+    end
+    for (int element = 0; element < 8; element++) begin
+      if (word_marker[TAKE_B_STAGE]) begin
+        group_b[element] <= sum_valid_b ? sum_word_b[32 * element +: 32] : 32'd0;
+      end else if (element < 7) begin
+        group_b[element] <= group_b[element + 1];
+      end
+    end
+  end
+
+  logic [31:0]  element_sum;
+  logic [223:0] row_sum;
+
+  fce_fp32_add u_add (
+    .clk_mid (add_clk),
+    .clk_out (add_clk),
+    .a       (group_a[0]),
+    .b       (group_b[0]),
+    .sum     (element_sum)
+  );
+
+  always_ff @(posedge add_clk) begin
+    row_sum <= {element_sum, row_sum[223:32]};
+  end
+
+  // Push
+  logic         push_word;
+  logic         push_drain;
+  logic         push;
+  logic [257:0] push_beat;
+
+  assign push_word = word_marker[WORD_PUSH_STAGE];
+  assign push_drain = drain_marker[DRAIN_PUSH_STAGE];
+  assign push = (push_word || push_drain) && !aborting;
+
+  always_comb begin
+    if (push_word) begin
+      push_beat = {1'b0, word_last[WORD_PUSH_STAGE], element_sum, row_sum};
+    end else if (drain_zero[DRAIN_PUSH_STAGE]) begin
+      push_beat = {1'b1, drain_last[DRAIN_PUSH_STAGE], 256'd0};
+    end else begin
+      push_beat = {1'b1, drain_last[DRAIN_PUSH_STAGE], drain_group_b[DRAIN_PUSH_STAGE] ? drain_word_b : drain_word_a};
+    end
+  end
+
+  // Queue, entry 0 on the stream. An abort keeps only the beat on offer.
+  localparam int DEPTH = GRAD_QUEUE_DEPTH;
+
+  logic         pop;
+  logic [2:0]   count;
+  logic [2:0]   count_next;
+  logic [2:0]   fill_index;
+  logic [257:0] entry [DEPTH];
+
+  assign pop = grad_tvalid && grad_tready;
+
+  always_comb begin
+    if (aborting) begin
+      count_next = count != 3'd0 && !pop ? 3'd1 : 3'd0;
+    end else begin
+      count_next = count - {2'd0, pop} + {2'd0, push};
+    end
+    fill_index = count - {2'd0, pop};
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      count <= 3'd0;
+      beat_taken <= 1'b0;
+    end else begin
+      count <= count_next;
+      beat_taken <= pop;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset || port_reset) begin
+      grad_tvalid <= 1'b0;
+    end else begin
+      grad_tvalid <= count_next != 3'd0;
+    end
+  end
+
+  logic queue_enable;
+  logic queue_clk;
+
+  always_ff @(posedge core_clk) begin
+    queue_enable <= count_next != 3'd0 || word_marker[WORD_PUSH_STAGE-1] || drain_marker[DRAIN_PUSH_STAGE-1] || reset;
+  end
+
+  fce_clock_gate u_queue_gate (
+    .clk         (core_clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic [257:0] behind;
+
+    if (index < DEPTH - 1) begin : g_shift
+      assign behind = entry[index + 1];
+    end else begin : g_tail
+      assign behind = entry[index];
+    end
+
+    always_ff @(posedge queue_clk) begin
+      if (push && fill_index == 3'(index)) begin
+        entry[index] <= push_beat;
+      end else if (pop) begin
+        entry[index] <= behind;
+      end
+    end
+  end
+
+  assign grad_tdata = entry[0][255:0];
+  assign grad_tlast = entry[0][256];
+  assign grad_tuser = entry[0][257];
+
+  assign busy = count != 3'd0 || word_marker != '0 || drain_marker != '0;
+
+endmodule
