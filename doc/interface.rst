@@ -271,6 +271,9 @@ Weights
 
 The tile takes 2V rows, each of W beats: rows 0 to V-1 for pass 1 and the
 same rows again for pass 2. Beat g of a row carries weights 8g to 8g+7.
+The block does not check that the pass-2 rows repeat pass 1. It recomputes
+the pass-2 logits from the rows that arrive and meets them with the
+log-sum-exp of pass 1.
 ``weight_tlast`` is expected on the last beat of every row. ``weight_tready``
 is high from the start of the tile whenever a weight buffer is free or being
 filled, until all 2V rows are taken. A source may pause at any beat. In steady

@@ -323,16 +323,24 @@ def is_active(token, mask, ignore_index, targets):
     return (mask >> token) & 1 == 1 and targets[token] != ignore_index
 
 
-def run_tile(H, V, mask, ignore_index, loss_scale, targets, hidden, weights):
+def run_tile(H, V, mask, ignore_index, loss_scale, targets, hidden, weights, weights2=None):
     """Loss words and gradient beats of one tile.
 
     Returns the 8 64-bit loss words and the 256-bit gradient beats, V x W
-    dWeight beats followed by 8 x W dHidden beats. Pass 2 recomputes exactly
-    the logits of pass 1, so we compute them once.
+    dWeight beats followed by 8 x W dHidden beats. The block does not know
+    that pass 2 repeats the rows of pass 1, so weights2 can give other rows
+    for pass 2. Their logits then meet pass 1's lse in the gradient, and they
+    are the rows of dHidden. By default both passes see the same rows and we
+    compute the logits once.
     """
     W = H // 8
     active = [t for t in range(8) if is_active(t, mask, ignore_index, targets)]
     logits = [{t: token_logit(hidden[t], weights[v]) for t in active} for v in range(V)]
+    if weights2 is None:
+        weights2 = weights
+        logits2 = logits
+    else:
+        logits2 = [{t: token_logit(hidden[t], weights2[v]) for t in active} for v in range(V)]
 
     # Pass 1 statistics and losses
     loss_words = [0] * 8
@@ -355,10 +363,10 @@ def run_tile(H, V, mask, ignore_index, loss_scale, targets, hidden, weights):
     dhidden = {t: [FP32_ZERO] * H for t in active}
     grad_beats = []
     for v in range(V):
-        weight_row = weights[v]
+        weight_row = weights2[v]
         gradient = {}
         for t in active:
-            d = fp32_exp(fp32_sub(logits[v][t], lse[t]))
+            d = fp32_exp(fp32_sub(logits2[v][t], lse[t]))
             if v == targets[t]:
                 d = fp32_sub(d, FP32_ONE)
             gradient[t] = fp32_mul_to_bf16(d, loss_scale)

@@ -466,6 +466,87 @@ def test_single_row_tile_keeps_product_zero_signs():
         assert grad_beats[W + t * W:W + (t + 1) * W] == expected
 
 
+def scaled_rows(rows, steps):
+    """BF16 rows times 2^steps, exact while the exponents stay in range."""
+    return [[w + (steps << 7) if w & 0x7F80 else w for w in row] for row in rows]
+
+
+def test_pass2_rows_default_to_pass1_rows():
+    rng = random.Random(12)
+    H = 64
+    V = 3
+    targets = [0, 1, 2, 5, 1, 0, 2, 1]
+    hidden = make_rows(rng, 8, H, 1.0, spread=4)
+    weights = make_rows(rng, V, H, 0.1)
+    default = fce.run_tile(H, V, 0xDF, 0xFFFFFFFF, 0x3EAAAAAB, targets, hidden, weights)
+    explicit = fce.run_tile(H, V, 0xDF, 0xFFFFFFFF, 0x3EAAAAAB, targets, hidden, weights,
+                            [list(row) for row in weights])
+    assert default == explicit
+
+
+def test_pass2_rows_of_their_own():
+    rng = random.Random(13)
+    H = 64
+    V = 3
+    mask = 0xBF
+    loss_scale = 0x3EAAAAAB
+    targets = [1, 0, 2, 7, 1, 2, 0, 0]
+    active = [0, 1, 2, 3, 4, 5, 7]
+    hidden = make_rows(rng, 8, H, 1.0, spread=2)
+    weights = make_rows(rng, V, H, 0.1)
+    weights2 = scaled_rows(weights, 3)
+
+    # Scaling every weight by 8 scales each product and each sum exactly.
+    logit = {t: [float_logit(hidden[t], weights[v]) for v in range(V)] for t in active}
+    logit2 = {t: [float_logit(hidden[t], weights2[v]) for v in range(V)] for t in active}
+    for t in active:
+        for v in range(V):
+            assert to_float(logit2[t][v]) == 8.0 * to_float(logit[t][v])
+
+    first_words, _ = fce.run_tile(H, V, mask, 0xFFFFFFFF, loss_scale, targets, hidden, weights)
+    loss_words, grad_beats = fce.run_tile(H, V, mask, 0xFFFFFFFF, loss_scale, targets, hidden, weights, weights2)
+
+    # The losses come from pass 1 alone, and the gradients meet pass 1's lse.
+    assert loss_words == first_words
+    lse = {t: loss_words[t] >> 32 for t in active}
+    assert any(to_float(logit2[t][v]) - to_float(lse[t]) > 1.0 for t in active for v in range(V))
+    gradient = tile_gradients(V, targets, loss_scale, logit2, lse)
+    assert grad_beats == expected_grad_beats(H, V, hidden, weights2, gradient)
+
+
+def test_pass2_gradient_overflow():
+    rng = random.Random(14)
+    H = 64
+    W = H // 8
+    V = 2
+    loss_scale = 0x49800000
+    targets = [0] * 8
+    hidden = make_rows(rng, 8, H, 1.0)
+    weights = make_rows(rng, V, H, 0.05)
+    for i in range(0, H, 2):
+        hidden[0][i] = 0x3F80
+        weights[1][i] = 0x3C00
+    hidden[0][1::2] = [0x0000] * (W * 4)
+
+    # Pass 2 gives row 1 a logit of 32 x 2.5 = 80.
+    weights2 = [weights[0], [0x4020 if i % 2 == 0 else w for i, w in enumerate(weights[1])]]
+
+    loss_words, grad_beats = fce.run_tile(H, V, 0x01, 0xFFFFFFFF, loss_scale, targets, hidden, weights, weights2)
+    lse = loss_words[0] >> 32
+    z2 = fce.token_logit(hidden[0], weights2[1])
+    d = fce.fp32_exp(fce.fp32_sub(z2, lse))
+
+    # Row 1's exponential is finite, and its product with the loss scale
+    # overflows in the BF16 rounding.
+    assert 64.0 < to_float(z2) - to_float(lse) < 88.0
+    assert d & 0x7F800000 != 0x7F800000
+    g = fce.fp32_mul_to_bf16(d, loss_scale)
+    assert g == 0x7F80
+    row = [fce.fp32_add(fce.bf16_mul(g, h), fce.FP32_ZERO) for h in hidden[0]]
+    assert grad_beats[W:2 * W] == [fce.pack_word(row[8 * j:8 * j + 8], 32) for j in range(W)]
+    assert fce.unpack_word(grad_beats[W], 32, 8)[:2] == [fce.FP32_INF, fce.FP32_ZERO]
+
+
 def test_stream_packing():
     targets = [0x10 + t for t in range(8)]
     hidden = [[(t << 8) | i for i in range(64)] for t in range(8)]

@@ -36,6 +36,7 @@ module issime_fce_tb;
   localparam int MAX_WEIGHT_BEATS = 4096;
   localparam int MAX_GRAD_BEATS = MAX_WEIGHT_BEATS + 8 * MAX_WORDS;
   localparam int MAX_ROWS = 2 * MAX_WEIGHT_BEATS / 8;
+  localparam int MAX_RETARGETS = 16;
   localparam int ERROR_LIMIT = 20;
   localparam logic [31:0] FILL = 32'hBAD0_5EED;
 
@@ -90,9 +91,24 @@ module issime_fce_tb;
   logic scan_mode = 0;
   logic [8:0] scan_out;
 
-  // another slave's data phase drives hready while forced
-  logic hready_forced = 0;
-  assign ahb_hready = hready_forced ? 1'b1 : ahb_hreadyout;
+  // AHB-Lite interconnect
+  // The data-phase select remembers whether the last address phase taken was
+  // to this block, and hready then comes from its hreadyout, else from the
+  // other slave on the bus. Only the bus reset at time zero clears the
+  // select, because the block's response registers have no reset of their
+  // own and must not look like a held transfer before one was addressed.
+  logic bus_reset_n = 0;
+  logic data_phase_select;
+  logic other_hready = 1;
+
+  always @(posedge fabric_clk) begin
+    if (!bus_reset_n)
+      data_phase_select <= 0;
+    else if (ahb_hready)
+      data_phase_select <= ahb_hsel;
+  end
+
+  assign ahb_hready = data_phase_select ? ahb_hreadyout : other_hready;
 
   issime_fce dut (
     .core_clk,
@@ -248,12 +264,17 @@ module issime_fce_tb;
   end
 
   // case data
-  logic [31:0] case_config [16];
+  logic [31:0] case_config [18];
   logic [127:0] hidden_beats [MAX_HIDDEN_BEATS + 1];
   logic [127:0] weight_beats [MAX_WEIGHT_BEATS];
+  logic [127:0] weight2_beats [MAX_WEIGHT_BEATS];
+  logic [287:0] retarget_sets [MAX_RETARGETS + 1];
+  bit pass2_rows = 0;
+  int retarget_count = 0;
   logic [63:0] loss_words [8];
   logic [255:0] grad_beats [MAX_GRAD_BEATS + 1];
   string case_name = "";
+  string case_folder = "";
   int hidden_size = 64;
   int vocab_count = 1;
   int words = 8;
@@ -347,7 +368,10 @@ module issime_fce_tb;
       if (weight_hold > 0) begin
         weight_hold--;
       end else if (weight_may_send(weight_taken)) begin
-        weight_tdata <= weight_beats[weight_taken % (vocab_count * words)];
+        if (pass2_rows && weight_taken >= vocab_count * words)
+          weight_tdata <= weight2_beats[weight_taken - vocab_count * words];
+        else
+          weight_tdata <= weight_beats[weight_taken % (vocab_count * words)];
         weight_tlast <= (weight_taken % words == words - 1) != (weight_taken == weight_bad_last);
         offer = 1;
       end
@@ -735,7 +759,10 @@ module issime_fce_tb;
   endtask
 
   task automatic initial_reset();
-    fabric_cycles(10);
+    fabric_cycles(2);
+    #(DRIVE_DELAY);
+    bus_reset_n = 1;
+    fabric_cycles(8);
     fabric_reset_rise();
     core_reset_rise();
     fabric_cycles(10);
@@ -744,15 +771,21 @@ module issime_fce_tb;
   // cases
   task automatic load_case(input string name);
     string folder;
+    string extras;
     int weight_part;
     folder = {"tests/cases/", name, "/"};
     case_name = name;
+    case_folder = name;
     foreach (case_config[i])
       case_config[i] = FILL;
     foreach (hidden_beats[i])
       hidden_beats[i] = {4{FILL}};
     foreach (weight_beats[i])
       weight_beats[i] = {4{FILL}};
+    foreach (weight2_beats[i])
+      weight2_beats[i] = {4{FILL}};
+    foreach (retarget_sets[i])
+      retarget_sets[i] = {9{FILL}};
     foreach (loss_words[i])
       loss_words[i] = {2{FILL}};
     foreach (grad_beats[i])
@@ -770,21 +803,42 @@ module issime_fce_tb;
     ignore_index = case_config[3];
     loss_scale = case_config[4];
     words = hidden_size / 8;
+    weight_part = vocab_count * words;
+
+    // The two optional lines come together: pass 2 beats and further target
+    // sets. Older cases have neither.
+    if (case_config[16] === FILL && case_config[17] === FILL) begin
+      case_config[16] = 0;
+      case_config[17] = 0;
+    end
+    pass2_rows = case_config[16] != 0;
+    retarget_count = case_config[17];
     if (hidden_size < 64 || hidden_size > 1024 || hidden_size % 64 != 0 || vocab_count < 1
-        || vocab_count > MAX_WEIGHT_BEATS || vocab_count * words > MAX_WEIGHT_BEATS || token_mask > 255
-        || case_config[13] != 2 + 8 * words || case_config[14] != vocab_count * words
-        || case_config[15] != vocab_count * words + 8 * words) begin
+        || vocab_count > MAX_WEIGHT_BEATS || weight_part > MAX_WEIGHT_BEATS || token_mask > 255
+        || case_config[13] != 2 + 8 * words || case_config[14] != weight_part
+        || case_config[15] != weight_part + 8 * words || (pass2_rows && case_config[16] != weight_part)
+        || $isunknown(case_config[17]) || case_config[17] > MAX_RETARGETS) begin
       fail($sformatf("case %s: %sconfig.hex is missing or inconsistent", name, folder));
       end_run();
     end
 
+    if (pass2_rows)
+      $readmemh({folder, "weight2.hex"}, weight2_beats);
+    if (retarget_count > 0)
+      $readmemh({folder, "targets.hex"}, retarget_sets);
+
     // every file must hold exactly its beats
-    weight_part = vocab_count * words;
     if (hidden_beats[2 + 8 * words - 1] === {4{FILL}} || hidden_beats[2 + 8 * words] !== {4{FILL}})
       fail($sformatf("case %s: hidden.hex does not hold %0d beats", name, 2 + 8 * words));
     if (weight_beats[weight_part - 1] === {4{FILL}}
         || (weight_part < MAX_WEIGHT_BEATS && weight_beats[weight_part] !== {4{FILL}}))
       fail($sformatf("case %s: weight.hex does not hold %0d beats", name, weight_part));
+    if (pass2_rows && (weight2_beats[weight_part - 1] === {4{FILL}}
+                       || (weight_part < MAX_WEIGHT_BEATS && weight2_beats[weight_part] !== {4{FILL}})))
+      fail($sformatf("case %s: weight2.hex does not hold %0d beats", name, weight_part));
+    if (retarget_count > 0 && (retarget_sets[retarget_count - 1] === {9{FILL}}
+                               || retarget_sets[retarget_count] !== {9{FILL}}))
+      fail($sformatf("case %s: targets.hex does not hold %0d target sets", name, retarget_count));
     if (loss_words[7] === {2{FILL}})
       fail($sformatf("case %s: loss.hex does not hold 8 words", name));
     if (grad_beats[weight_part + 8 * words - 1] === {8{FILL}} || grad_beats[weight_part + 8 * words] !== {8{FILL}})
@@ -796,8 +850,28 @@ module issime_fce_tb;
       targets[token] = case_config[5 + token];
       active[token] = token_mask[token] && targets[token] != ignore_index;
     end
-    $display("%0.3f ns: case %s: H %0d, V %0d, mask 0x%02h, active tokens 0x%02h", $realtime, name, hidden_size,
-             vocab_count, token_mask, active);
+    extras = "";
+    if (pass2_rows)
+      extras = ", own pass 2 rows";
+    if (retarget_count > 0)
+      extras = {extras, $sformatf(", %0d further target sets", retarget_count)};
+    $display("%0.3f ns: case %s: H %0d, V %0d, mask 0x%02h, active tokens 0x%02h%s", $realtime, name, hidden_size,
+             vocab_count, token_mask, active, extras);
+  endtask
+
+  // A line of targets.hex replaces the ignore index, the targets and the two
+  // target beats. The generator checks that the results stay the same.
+  task automatic retarget(input int set);
+    logic [287:0] line;
+    line = retarget_sets[set];
+    ignore_index = line[287:256];
+    for (int token = 0; token < 8; token++) begin
+      targets[token] = line[32 * token +: 32];
+      active[token] = token_mask[token] && targets[token] != ignore_index;
+    end
+    hidden_beats[0] = line[127:0];
+    hidden_beats[1] = line[255:128];
+    case_name = $sformatf("%s with target set %0d", case_folder, set + 1);
   endtask
 
   function automatic longint tile_budget();
@@ -1049,7 +1123,8 @@ module issime_fce_tb;
     report_row_time(figure);
   endtask
 
-  // odd V, buffer rewrite, and framing errors
+  // odd V, framing errors, buffer rewrite, special values and pass 2 rows
+  // of their own
   task automatic test_small();
     run_case("small_odd");
 
@@ -1075,6 +1150,9 @@ module issime_fce_tb;
 
     run_case("rewrite");
     run_case("rewrite");
+    run_case("special");
+    run_case("twopass");
+    run_case("twopass_zero");
   endtask
 
   task automatic test_random();
@@ -1115,6 +1193,16 @@ module issime_fce_tb;
 
     foreach (patterns[index]) begin
       load_all_ignored("mask_ff", patterns[index]);
+      arm_tile();
+      configure_and_start();
+      finish_tile();
+    end
+
+    // targets one bit away from the ignore index or from a row
+    load_case("ignore_bits");
+    for (int set = -1; set < retarget_count; set++) begin
+      if (set >= 0)
+        retarget(set);
       arm_tile();
       configure_and_start();
       finish_tile();
@@ -1435,8 +1523,9 @@ module issime_fce_tb;
     scan_mode = 0;
   endtask
 
-  // An address phase taken in reset is held and then performed, and so is
-  // one in the first cycle after fabric_rst_n rises.
+  // An address phase taken in reset, at the end of another slave's data
+  // phase, is held and then performed, and so is one in the first cycle after
+  // fabric_rst_n rises.
   task automatic ahb_in_fabric_reset();
     int cycles;
     fabric_reset_fall();
@@ -1446,7 +1535,6 @@ module issime_fce_tb;
         fail($sformatf("fabric reset with no transfer: hreadyout %b, hresp %b", ahb_hreadyout, ahb_hresp));
     end
     #(DRIVE_DELAY);
-    hready_forced = 1;
     ahb_hsel = 1;
     ahb_htrans = 2'b10;
     ahb_hwrite = 1;
@@ -1454,7 +1542,6 @@ module issime_fce_tb;
     ahb_hsize = 3'd2;
     @(posedge fabric_clk);
     #(DRIVE_DELAY);
-    hready_forced = 0;
     ahb_hsel = 0;
     ahb_htrans = 2'b00;
     ahb_hwdata = 32'd256;
@@ -1612,6 +1699,26 @@ module issime_fce_tb;
     ahb_add_read(ADDR_VOCAB_COUNT, 32'd1);
     ahb_add_read(ADDR_STATUS, 32'h0);
     ahb_run();
+
+    // address phases wait while another slave holds hready low
+    fork
+      begin
+        ahb_clear();
+        ahb_add_write(ADDR_TOKEN_MASK, 32'h3C);
+        ahb_add_read(ADDR_TOKEN_MASK, 32'h3C);
+        ahb_run();
+      end
+      begin
+        other_hready = 0;
+        repeat (6) begin
+          @(posedge fabric_clk);
+          if (!ahb_hreadyout || ahb_hresp)
+            fail($sformatf("AHB write taken while hready was low: hreadyout %b, hresp %b", ahb_hreadyout, ahb_hresp));
+        end
+        #(DRIVE_DELAY);
+        other_hready = 1;
+      end
+    join
     core_cycles(50);
 
     // configuration writes during a tile: in the transfer after START, and

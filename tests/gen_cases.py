@@ -16,6 +16,7 @@ MAX_H = 1024
 MAX_WEIGHT_BEATS = 4096
 NO_IGNORE = 0xFFFFFFFF
 WORKLOAD_SCALE = 0x3EAAAAAB
+MAX_RETARGETS = 16
 
 
 def to_bf16(value):
@@ -49,7 +50,7 @@ def write_lines(path, values, digits):
     path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
 
 
-def write_case(name, H, V, mask, ignore_index, loss_scale, targets, hidden, weights):
+def write_case(name, H, V, mask, ignore_index, loss_scale, targets, hidden, weights, weights2=None, retargets=()):
     W = H // 8
     if H % 64 or not 64 <= H <= MAX_H:
         raise ValueError(f"{name}: H = {H} is outside the testbench limits")
@@ -57,29 +58,48 @@ def write_case(name, H, V, mask, ignore_index, loss_scale, targets, hidden, weig
         raise ValueError(f"{name}: V = {V} gives more than {MAX_WEIGHT_BEATS} weight beats")
     if len(targets) != 8 or len(hidden) != 8 or len(weights) != V:
         raise ValueError(f"{name}: wrong tile shape")
+    if weights2 is not None and len(weights2) != V:
+        raise ValueError(f"{name}: pass 2 has {len(weights2)} rows, not {V}")
+    if len(retargets) > MAX_RETARGETS:
+        raise ValueError(f"{name}: more than {MAX_RETARGETS} further target sets")
 
-    loss_words, grad_beats = fce.run_tile(H, V, mask, ignore_index, loss_scale, targets, hidden, weights)
+    loss_words, grad_beats = fce.run_tile(H, V, mask, ignore_index, loss_scale, targets, hidden, weights, weights2)
     hidden_beats = fce.hidden_stream(targets, hidden)
     weight_beats = fce.weight_stream(weights)
+
+    # Every further target set must give exactly the same results.
+    for other_ignore, other_targets in retargets:
+        results = fce.run_tile(H, V, mask, other_ignore, loss_scale, other_targets, hidden, weights, weights2)
+        if results != (loss_words, grad_beats):
+            raise ValueError(f"{name}: target set {other_ignore:08x} {other_targets} changes the results")
 
     config = [H, V, mask, ignore_index, loss_scale, *targets, len(hidden_beats), len(weight_beats), len(grad_beats)]
     assert len(hidden_beats) == 2 + 8 * W
     assert len(weight_beats) == V * W
     assert len(grad_beats) == V * W + 8 * W
 
+    # Older cases keep their 16 lines.
+    if weights2 is not None or retargets:
+        config += [V * W if weights2 is not None else 0, len(retargets)]
+
     folder = CASES_DIR / name
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "config.hex", config, 8)
     write_lines(folder / "hidden.hex", hidden_beats, 32)
     write_lines(folder / "weight.hex", weight_beats, 32)
+    if weights2 is not None:
+        write_lines(folder / "weight2.hex", fce.weight_stream(weights2), 32)
+    if retargets:
+        sets = [(other_ignore << 256) | fce.pack_word(other_targets, 32) for other_ignore, other_targets in retargets]
+        write_lines(folder / "targets.hex", sets, 72)
     write_lines(folder / "loss.hex", loss_words, 16)
     write_lines(folder / "grad.hex", grad_beats, 64)
 
     active = sum(fce.is_active(t, mask, ignore_index, targets) for t in range(8))
     size = sum(path.stat().st_size for path in folder.iterdir())
     print(
-        f"{name:10s} H={H:<5d} V={V:<2d} mask=0x{mask:02x} active={active} "
-        f"scale=0x{loss_scale:08x} grad_beats={len(grad_beats):<5d} bytes={size}"
+        f"{name:12s} H={H:<5d} V={V:<2d} mask=0x{mask:02x} active={active} "
+        f"scale=0x{loss_scale:08x} grad_beats={len(grad_beats):<5d} tiles={1 + len(retargets):<2d} bytes={size}"
     )
     return size
 
@@ -175,12 +195,117 @@ def rewrite_case():
     return write_case("rewrite", H, V, 0xFF, NO_IGNORE, WORKLOAD_SCALE, targets, hidden, weights)
 
 
+def special_case():
+    # NaN, infinities, zeros and subnormals placed so that each token meets a
+    # different special path of the statistics. The special tokens hold only
+    # zeros and subnormals at odd hidden indices, so their NaN gradients leave
+    # the odd dWeight elements to the normal tokens.
+    rng = random.Random(5000)
+    H = 64
+    V = 4
+    hidden = mixed_rows(rng, 8, H, 1.0)
+    weights = mixed_rows(rng, V, H, 0.05)
+    for t in (1, 3, 5, 6, 7):
+        for i in range(1, H, 2):
+            hidden[t][i] = rng.choice([0x0000, 0x8000, 0x0001, 0x807F])
+
+    # The other tokens hold zeros or subnormals at a special element.
+    def place(i, row_values, token_values):
+        for v, value in row_values.items():
+            weights[v][i] = value
+        for t in range(8):
+            hidden[t][i] = token_values.get(t, rng.choice([0x0000, 0x8000, 0x0040]))
+
+    # token 1: NaN logit at row 1, so the running sum is NaN from then on
+    place(2, {1: 0xFFC1}, {1: 0x3FC0})
+    # tokens 2 and 3: -inf and +inf logits at row 2 after finite rows, from
+    # a product that overflows and from an infinite weight
+    place(14, {2: 0xFF00}, {2: 0x4000})
+    place(4, {2: 0xFF80}, {3: 0xBF00})
+    # token 4: -inf logit at row 0 only, then finite rows
+    place(6, {0: 0xBF80, 1: 0x0000, 2: 0x8000, 3: 0x0011}, {4: 0x7F80})
+    # token 5: a NaN hidden value meets rows 0 and 3
+    place(8, {0: 0x3D00, 1: 0x0000, 2: 0x0000, 3: 0xBD80}, {5: 0x7F81})
+    # token 6: +inf logit at the last row, where the word sum overflows
+    place(10, {0: 0x0000, 1: 0x0000, 2: 0x0000, 3: 0x3F80}, {6: 0x7F40})
+    place(12, {0: 0x0000, 1: 0x0000, 2: 0x0000, 3: 0x3F80}, {6: 0x7F40})
+    # token 7: -inf logits in every row
+    place(20, {0: 0x3F00, 1: 0x3E80, 2: 0x4100, 3: 0x3C00}, {7: 0xFF80})
+
+    # Token 0 meets products near 2^-126. Two of them cancel to 2^-127, which
+    # flushes to zero, and -2^-67 x 2^-63 flushes in the multiplier.
+    for v in range(V):
+        weights[v][16:20] = [0x2080, 0x2080, 0x2000, 0x2000]
+    for t in range(8):
+        hidden[t][16:20] = [0x0000] * 4
+    hidden[0][16:20] = [0x2040, 0xA020, 0x2000, 0x9E00]
+
+    targets = [1, 1, 2, 2, 0, 3, 3, 0]
+    return write_case("special", H, V, 0xFF, NO_IGNORE, WORKLOAD_SCALE, targets, hidden, weights)
+
+
+def twopass_cases():
+    # Pass 2 sends each row scaled by its own power of two, so z - lse spans
+    # about -320 to +200. The gradient's exponential then takes positive
+    # arguments and overflows, and a large loss scale overflows the BF16
+    # rounding of finite products. The second tile takes a negative
+    # subnormal loss scale, which counts as -0, so every finite gradient is a
+    # signed zero and every infinite one is NaN.
+    rng = random.Random(5281)
+    H = 64
+    V = 3
+    targets = [rng.randrange(V) for _ in range(8)]
+    hidden = gaussian_rows(rng, 8, H, 1.0)
+    weights = gaussian_rows(rng, V, H, 0.05)
+    weights2 = [[w + (steps << 7) if w & 0x7F80 else w for w in row] for row, steps in zip(weights, (3, 6, 8))]
+    size = write_case("twopass", H, V, 0xFF, NO_IGNORE, 0x55A00000, targets, hidden, weights, weights2)
+    size += write_case("twopass_zero", H, V, 0xEF, NO_IGNORE, 0x80400000, targets, hidden, weights, weights2)
+    return size
+
+
+def ignore_bits_case():
+    # Eight tiles on one set of data. In every tile each token's target is out
+    # of range and differs in exactly one bit either from the ignore index or
+    # from a row number. Over the tiles the first kind covers bits 0 to 31 and
+    # the second bits 1 to 31, and every token takes both kinds.
+    rng = random.Random(5200)
+    H = 64
+    V = 2
+    tiles = 8
+    ignore_bits = list(range(32))
+    row_bits = list(range(1, 32)) + [rng.randrange(20, 32)]
+    rng.shuffle(ignore_bits)
+    rng.shuffle(row_bits)
+
+    sets = []
+    for tile in range(tiles):
+        ignore_index = rng.getrandbits(32) | 0x00010100
+        targets = []
+        for t in range(8):
+            if (t + tile) % 2 == 0:
+                targets.append(ignore_index ^ (1 << ignore_bits.pop()))
+            else:
+                targets.append(rng.randrange(V) ^ (1 << row_bits.pop()))
+        if any(target < V or target == ignore_index for target in targets):
+            raise ValueError("ignore_bits: a target is in range or ignored")
+        sets.append((ignore_index, targets))
+
+    hidden = gaussian_rows(rng, 8, H, 1.0)
+    weights = gaussian_rows(rng, V, H, 0.05)
+    (ignore_index, targets), retargets = sets[0], sets[1:]
+    return write_case("ignore_bits", H, V, 0xFF, ignore_index, WORKLOAD_SCALE, targets, hidden, weights,
+                      retargets=retargets)
+
+
 def main():
     size = workload_cases()
     size += small_odd_case()
     size += random_cases()
     size += mask_cases()
     size += rewrite_case()
+    size += special_case()
+    size += twopass_cases()
+    size += ignore_bits_case()
     print(f"total bytes={size}")
 
 
