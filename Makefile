@@ -1,0 +1,151 @@
+DESIGN := issime_fce
+BUILD_DIR ?= build/$(DESIGN)
+DESIGN_JSON ?= design.json
+THREADS ?= 8
+LANES ?= 8
+PLACE_DENSITY ?= 0.62
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+ifndef FLOW_HOME
+$(error FLOW_HOME must point at the OpenROAD flow scripts)
+endif
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# abc hangs under a long TMPDIR or without TERM
+export TMPDIR := /tmp
+export TERM ?= dumb
+
+export DESIGN BUILD_DIR THREADS LANES PLACE_DENSITY FLOW_HOME
+
+design_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1))
+RTL_FILES = $(call design_field,files)
+RTL_INCLUDES = $(call design_field,inc)
+
+FUNC_SDC := constraints/func.sdc
+COMMON := flow/common.tcl
+
+# Run-time copies of the SS Liberty, LVT first
+VT_FLAVOURS := LVT RVT SLVT
+LIB_DIR := $(BUILD_DIR)/lib
+CELL_LIBS := $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+export CELL_LIBS
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# A stage reruns when the hash of its inputs changes, whatever their dates.
+define record_inputs
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_openroad
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	$(OPENROAD) -no_splash -no_init -exit -threads $(THREADS) flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/reports/$(1).runtime
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Stages
+$(BUILD_DIR)/synth.inputs: FORCE
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	$(call record_inputs,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl,LANES=$(LANES) $(CELL_LIBS))
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs | $(CELL_LIBS)
+	@echo "== synth"
+	@start=$$(date +%s); \
+	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+	$(YOSYS) -q -l $(BUILD_DIR)/logs/synth.log -c flow/synth.tcl \
+	  || { tail -n 20 $(BUILD_DIR)/logs/synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/reports/synth.runtime
+	@cat $(BUILD_DIR)/reports/synth_vt.txt
+
+$(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/synth.v FORCE
+	$(call record_inputs,$(BUILD_DIR)/synth.v flow/floorplan.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.inputs | $(CELL_LIBS)
+	$(call run_openroad,floorplan)
+
+$(BUILD_DIR)/tapcell.inputs: $(BUILD_DIR)/floorplan.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/floorplan.odb flow/tapcell.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+
+$(BUILD_DIR)/tapcell.odb: $(BUILD_DIR)/tapcell.inputs
+	$(call run_openroad,tapcell)
+
+$(BUILD_DIR)/pdn.inputs: $(BUILD_DIR)/tapcell.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/tapcell.odb flow/pdn.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.inputs
+	$(call run_openroad,pdn)
+
+$(BUILD_DIR)/scan.inputs: $(BUILD_DIR)/pdn.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/pdn.odb $(BUILD_DIR)/synth_no_scan.txt flow/scan.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/scan.inputs
+	$(call run_openroad,scan)
+
+$(BUILD_DIR)/global_place.inputs: $(BUILD_DIR)/scan.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/scan.odb flow/global_place.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS) PLACE_DENSITY=$(PLACE_DENSITY))
+
+$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.inputs
+	$(call run_openroad,global_place)
+
+$(BUILD_DIR)/stitch.inputs: $(BUILD_DIR)/global_place.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/global_place.odb flow/stitch.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+
+$(BUILD_DIR)/stitch.odb: $(BUILD_DIR)/stitch.inputs
+	$(call run_openroad,stitch)
+
+$(BUILD_DIR)/place.inputs: $(BUILD_DIR)/stitch.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/stitch.odb flow/place.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.inputs
+	$(call run_openroad,place)
+
+$(BUILD_DIR)/reports/place.png: $(BUILD_DIR)/place.odb flow/place_image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -no_init flow/place_image.tcl > $(BUILD_DIR)/logs/place_image.log 2>&1
+	@test -s $@ || { tail -n 20 $(BUILD_DIR)/logs/place_image.log; exit 1; }
+
+.PHONY: synth floorplan tapcell pdn scan global_place stitch place check-floorplan ci-flow clean
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+tapcell: $(BUILD_DIR)/tapcell.odb
+pdn: $(BUILD_DIR)/pdn.odb
+scan: $(BUILD_DIR)/scan.odb
+global_place: $(BUILD_DIR)/global_place.odb
+stitch: $(BUILD_DIR)/stitch.odb
+place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/reports/place.png
+
+# Floorplan and scan check of a placed database
+CHECK_DB ?= $(BUILD_DIR)/place.odb
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
+ci-flow: stitch
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/stitch.odb
+
+clean:
+	rm -rf $(BUILD_DIR)

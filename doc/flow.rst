@@ -1,0 +1,167 @@
+Issime-FCE implementation flow
+==============================
+
+The block is implemented by the project's own scripts: Yosys for synthesis
+and OpenROAD Tcl for the physical stages, one script per stage, driven by
+the top-level Makefile. Every stage reads the checkpoint of the stage before
+it and writes its own under ``build/issime_fce``. The ASAP7 views are read
+where the OpenROAD flow scripts install them (``$FLOW_HOME/platforms/asap7``),
+and only the slow-corner Liberty is copied, unzipped, into
+``build/issime_fce/lib``.
+
+Running
+-------
+
+.. code-block:: sh
+
+   make synth              # netlist and cell report
+   make floorplan          # outline, macros, pins
+   make place              # every stage up to the placed database
+   make check-floorplan    # floorplan and scan check of place.odb
+   make ci-flow            # synthesis to stitched chains, then the check
+
+``FLOW_HOME`` must point at the OpenROAD flow scripts. ``THREADS`` (default 8)
+sets the thread count of every OpenROAD stage, so that runs repeat exactly.
+``PLACE_DENSITY`` (default 0.62) is the target density of global placement.
+The RTL file list comes from the ``files`` entry of ``design.json``.
+
+A stage runs again only when the content of one of its inputs changes: the
+RTL, its script, ``flow/common.tcl``, the constraints or the checkpoint
+before it. Each stage keeps the SHA-256 sums of its inputs beside its
+checkpoint (``STAGE.inputs``), and a new date alone does not start it.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Checkpoint
+     - Reports
+   * - ``synth``
+     - ``flow/synth.tcl``
+     - ``synth.v``, ``synth_no_scan.txt``
+     - ``synth_stat.txt``, ``synth_vt.txt``
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - ``floorplan.odb``
+     - ``floorplan_outline.txt``
+   * - ``tapcell``
+     - ``flow/tapcell.tcl``
+     - ``tapcell.odb``
+     -
+   * - ``pdn``
+     - ``flow/pdn.tcl``
+     - ``pdn.odb``
+     -
+   * - ``scan``
+     - ``flow/scan.tcl``
+     - ``scan.odb``
+     - ``scan_swap.txt``
+   * - ``global_place``
+     - ``flow/global_place.tcl``
+     - ``global_place.odb``
+     -
+   * - ``stitch``
+     - ``flow/stitch.tcl``
+     - ``stitch.odb``
+     - ``scan_chains.txt``
+   * - ``place``
+     - ``flow/place.tcl``, ``flow/place_image.tcl``
+     - ``place.odb``
+     - ``place_timing.txt``, ``place_utilization.txt``, ``place.png``
+
+Logs are in ``build/issime_fce/logs`` and reports in
+``build/issime_fce/reports``, with the run time of each stage in
+``STAGE.runtime``.
+
+Synthesis reads the RTL with ``read_slang``, keeps the two SRAMs as black
+boxes from their Liberty and flattens the design. Flip-flops keep the names
+of their register bits for equivalence. They are mapped to the LVT DFFHQN
+cells, and the logic is mapped by ABC for delay at 1,000 ps over LVT, RVT and
+SLVT, with no adder cells. ``synth_vt.txt`` gives the share of each flavour,
+and the plan holds SLVT under 35% of the cells. The registers of the reset
+synchronizers and the first stages of the synchronizers are listed in
+``synth_no_scan.txt``.
+
+The floorplan derives the outline from the synthesized cell area, as the
+specification describes (section Floorplan), and prints it. The settings of
+the outline stand together under its label in ``flow/floorplan.tcl``, and at
+RTL freeze the derived core width is written there as a number. The notch has
+no rows, a hard placement blockage and routing obstructions on every layer.
+The core stands 2.16 um inside the south and north die edges, so that the
+outer rails of the first and last rows can take vias to the straps.
+
+The scan stage replaces each DFFHQN that ``synth_no_scan.txt`` does not
+list with the SDFH flip-flop of the same drive and flavour, under the same
+name, with SE on ``scan_en``. Until
+the chains are stitched, each SI takes the flip-flop's own QN. After global
+placement the flip-flops of ``core_clk`` are split into 8 chains by position
+and those of ``fabric_clk`` form chain 8. Each chain runs up the west half of
+its band and down the east half, from ``scan_in[i]`` to ``scan_out[i]``.
+SDFH has only an inverted output, so a chain with an odd number of
+flip-flops inverts.
+
+Global placement removes the synthesis buffers and places for timing and
+routability at a target density of 0.62. Its timing passes weight the nets by
+a virtual repair and keep none of its buffers. The place stage then puts a
+buffer at every port and a tie cell at every constant load, repairs slew,
+capacitance and long wires with a 10% margin, and legalizes. Both modes hold
+``scan_en`` and ``scan_mode`` constant, so OpenSTA sees no slew on them, and
+they are buffered and repaired with the case analysis lifted. The stage
+reports setup at SS in functional mode, with the derates and uncertainty of
+the constraints and ideal clocks.
+
+Checks
+------
+
+Every OpenROAD stage stops with an error when ``check_setup`` finds an
+unconstrained endpoint, an unclocked register or a port without a delay,
+when a constraint reports a warning (such as a pattern that matches
+nothing), when a macro leaves the core, overlaps another or is not fixed,
+or when a supply pin is unconnected. Tap cells are checked against the
+30 um sign-off distance on both wells of every row, the power grid with
+``check_power_grid`` on both nets, and the placed cells with
+``check_placement``.
+
+``scripts/check_floorplan.tcl`` checks a placed or globally placed database
+against the floorplan and the scan targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Utilization
+     - 49% to 55% of the L at floorplan, with the current figure printed
+   * - Notch
+     - Hard placement blockage and routing obstructions on every layer,
+       no row or supply wire inside, and no cell once legalized
+   * - Macros
+     - Orientation of each buffer, fixed, flush with a core edge, inside
+       the die, no overlap
+   * - Keep-outs
+     - No row within 2 um of a macro, and no cell once legalized
+   * - Output strip
+     - 18 um between dHidden buffer 3 and the east core edge
+   * - Pins
+     - Each group on its edge, none on the north edge or a notch edge,
+       none above M7
+   * - Routing layers
+     - Signal routing up to M7
+   * - Scan
+     - 9 chains from ``scan_in[i]`` to ``scan_out[i]``, together holding
+       every scan flip-flop
+
+Constraints
+-----------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` hold the two modes of
+the specification (section Clocks, resets and modes) in ps and fF. Both take
+their port budgets from ``at_mean_arrival``, so they are read again after
+the clock tree with ``clock_tree_built`` set to 1. OpenSTA passes no clock
+edge through an ICG cell whose SE is held at 1, so in shift mode it leaves
+the registers behind the clock gates untimed, and ``check_setup`` lists
+their inputs. Sign-off times them.
