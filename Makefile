@@ -149,3 +149,27 @@ ci-flow: stitch
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# CI: model tests, then the function checks beside the flow to stitched
+# chains and the early sign-off of that database
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+CI_JOBS ?= 6
+
+.PHONY: test-model ci-function ci-early ci
+test-model:
+	$(PYTHON) -m pytest -q model
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_function
+
+ci-early: ci-flow
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/stitch.odb --out build/signoff/ci_early
+
+ci: test-model
+	@mkdir -p build
+	@$(MAKE) --no-print-directory ci-function > build/ci_function.log 2>&1 & function=$$!; \
+	flow=0; $(MAKE) --no-print-directory ci-early || flow=$$?; \
+	function_status=0; wait $$function || function_status=$$?; \
+	cat build/ci_function.log; \
+	test $$flow -eq 0 -a $$function_status -eq 0

@@ -93,12 +93,10 @@ set_max_delay -ignore_clock_latency -from [get_ports fabric_rst_n] 1000
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # Scan ports
-# The chains shift only with scan_en = 1, so the scan ports carry no data in
-# functional mode. The delays give the ports a clock. OpenSTA times the SI
-# pins even though scan_en = 0 deselects them, which asks no more of scan_in
-# than shift mode does.
-set_input_delay {*}$core 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$fabric 0 [get_ports {scan_in[8]}]
+# The chains shift only with scan_en = 1, so scan_in carries no data in
+# functional mode. Holding it at 0 keeps the first SI pin of each chain out of
+# timing, which OpenSTA would otherwise check although scan_en = 0 deselects it.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$fabric 0 [get_ports {scan_out[8]}]
 # scan_out is not observed in functional mode.
