@@ -1,9 +1,10 @@
 // Dot-product array. Its operand registers capture the weight and hidden
 // words, or a token's gradient, straight from the buffers' read data, and a
 // zero operand keeps its magnitude and sets the multiplier's zero input. The
-// 8 products go to the lane groups, and for logit operations through the word
-// tree into 4 round-robin partial sums and the logit. Each stage is clocked
-// only while an operation, tracked by its valid bit, is in it.
+// 8 products go through a pipeline register to the lane groups, and for logit
+// operations through the word tree into 4 round-robin partial sums and the
+// logit. Each stage is clocked only while an operation, tracked by its valid
+// bit, is in it.
 
 module fce_dot
   import fce_pkg::*;
@@ -20,7 +21,7 @@ module fce_dot
   input  logic [127:0] hidden_read_data [4],
   input  logic [15:0]  grad [8],
 
-  output logic [31:0]  product [8],
+  output logic [31:0]  lane_product [8],
 
   output logic         stats_valid,
   output logic         grad_valid,
@@ -47,6 +48,7 @@ module fce_dot
   logic        b_from_grad;
   logic        multiply_2;
   logic        multiply_3;
+  logic [4:2]  lane_live;
   logic [15:0] grad_operand;
   logic        grad_operand_zero;
   logic [13:2] logit_live;
@@ -61,6 +63,7 @@ module fce_dot
       b_from_grad <= 1'b0;
       multiply_2 <= 1'b0;
       multiply_3 <= 1'b0;
+      lane_live <= '0;
       logit_live <= '0;
       logit_last <= '0;
       logit_first_words <= '0;
@@ -71,6 +74,7 @@ module fce_dot
       b_from_grad <= op.valid && op.kind == OP_DHIDDEN;
       multiply_2 <= issue_multiply;
       multiply_3 <= multiply_2;
+      lane_live <= {lane_live[3:2], op.valid && (op.kind == OP_DHIDDEN || op.kind == OP_DWEIGHT)};
       logit_live <= {logit_live[12:2], op.valid && op.kind == OP_LOGIT};
       logit_last <= {logit_last[17:2], op.valid && op.kind == OP_LOGIT && op.last_word};
       logit_first_words <= {logit_first_words[9:2], op.word < 7'd4};
@@ -127,9 +131,13 @@ module fce_dot
   logic [7:0]  zero_a;
   logic [7:0]  zero_b;
 
+  // Each buffer's word is tested for zero beside the select, not behind it,
+  // so the select reaches the operand enables through one gate.
   for (genvar lane = 0; lane < 8; lane++) begin : g_operand
     logic [15:0] source_a;
     logic [15:0] source_b;
+    logic [1:0]  weight_nonzero;
+    logic [3:0]  hidden_nonzero;
     logic        source_a_zero;
     logic        source_b_zero;
 
@@ -141,8 +149,17 @@ module fce_dot
                     | ({16{hidden_select[2]}} & hidden_read_data[2][16 * lane +: 16])
                     | ({16{hidden_select[3]}} & hidden_read_data[3][16 * lane +: 16])
                     | ({16{b_from_grad}} & grad_operand);
-    assign source_a_zero = a_from_grad ? grad_operand_zero : source_a[14:7] == 8'd0;
-    assign source_b_zero = b_from_grad ? grad_operand_zero : source_b[14:7] == 8'd0;
+
+    for (genvar buffer = 0; buffer < 2; buffer++) begin : g_weight_zero
+      assign weight_nonzero[buffer] = weight_read_data[buffer][16 * lane + 7 +: 8] != 8'd0;
+    end
+
+    for (genvar buffer = 0; buffer < 4; buffer++) begin : g_hidden_zero
+      assign hidden_nonzero[buffer] = hidden_read_data[buffer][16 * lane + 7 +: 8] != 8'd0;
+    end
+
+    assign source_a_zero = a_from_grad ? grad_operand_zero : (weight_select & weight_nonzero) == 2'b00;
+    assign source_b_zero = b_from_grad ? grad_operand_zero : (hidden_select & hidden_nonzero) == 4'b0000;
 
     // A zero operand keeps the old magnitude, so its multiplier does not toggle.
     always_ff @(posedge operand_a_clk) begin
@@ -187,6 +204,8 @@ module fce_dot
     .gated_clk   (multiply_out_clk)
   );
 
+  logic [31:0] product [8];
+
   for (genvar lane = 0; lane < 8; lane++) begin : g_multiply
     fce_bf16_mul u_multiply (
       .clk_mid (multiply_mid_clk),
@@ -196,6 +215,27 @@ module fce_dot
       .zero    (zero_a[lane] || zero_b[lane]),
       .product (product[lane])
     );
+  end
+
+  // Products for the lane groups, one edge later, so the product registers
+  // see only the word tree and this stage, and the long wire east to lane
+  // group B starts here.
+  logic lane_product_enable;
+  logic lane_product_clk;
+
+  always_ff @(posedge core_clk) begin
+    lane_product_enable <= lane_live[4] || reset;
+  end
+
+  fce_clock_gate u_lane_product_gate (
+    .clk         (core_clk),
+    .enable      (lane_product_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lane_product_clk)
+  );
+
+  always_ff @(posedge lane_product_clk) begin
+    lane_product <= product;
   end
 
   // Word tree and partial sums, clocked at edges 6 to 15 of every logit operation

@@ -1,8 +1,8 @@
 // Gradient output stage. A dWeight beat is group A's word sum plus group B's,
 // which one adder forms element by element at a fixed time after the word's
 // first step. A dHidden beat is a lane group's read of its dHidden buffer, or
-// zero for an inactive token. The beats wait in a queue whose head is the
-// stream's output register, and the sequencer holds one credit per entry.
+// zero for an inactive token. The beats wait in a ring buffer behind the
+// stream's output register, and the sequencer holds one credit per place.
 
 module fce_grad_out
   import fce_pkg::*;
@@ -36,13 +36,13 @@ module fce_grad_out
   localparam int WORD_STEPS = 64 / LANES;
 
   // Counted in edges from a dWeight word's first step (edge 1), group A's
-  // sums are taken at WORD_STEPS + 8 and group B's at WORD_STEPS + 9.
-  // Element i is added at WORD_STEPS + 10 + i and the beat is pushed at
-  // WORD_STEPS + 19. A drain beat is pushed at edge 7.
-  localparam int TAKE_A_STAGE = WORD_STEPS + 7;
-  localparam int TAKE_B_STAGE = WORD_STEPS + 8;
-  localparam int WORD_PUSH_STAGE = WORD_STEPS + 18;
-  localparam int DRAIN_PUSH_STAGE = 6;
+  // sums are taken at WORD_STEPS + 9 and group B's at WORD_STEPS + 10.
+  // Element i is added at WORD_STEPS + 11 + i and the beat is pushed at
+  // WORD_STEPS + 20. A drain beat is pushed at edge 8.
+  localparam int TAKE_A_STAGE = WORD_STEPS + 8;
+  localparam int TAKE_B_STAGE = WORD_STEPS + 9;
+  localparam int WORD_PUSH_STAGE = WORD_STEPS + 19;
+  localparam int DRAIN_PUSH_STAGE = 7;
 
   // Beat markers
   logic [WORD_PUSH_STAGE:2]  word_marker;
@@ -146,32 +146,42 @@ module fce_grad_out
     end
   end
 
-  // Queue, entry 0 on the stream. An abort keeps only the beat on offer.
-  localparam int DEPTH = GRAD_QUEUE_DEPTH;
+  // Queue
+  // The output register holds the beat on offer and the ring holds the
+  // beats behind it. A push also writes the ring when it goes straight to
+  // the output register, and both pointers then step past it. An abort keeps
+  // only the beat on offer.
+  localparam int RING = GRAD_QUEUE_DEPTH - 1;
 
   logic         pop;
-  logic [2:0]   count;
-  logic [2:0]   count_next;
-  logic [2:0]   fill_index;
-  logic [257:0] entry [DEPTH];
+  logic         take_next;
+  logic         ring_empty;
+  logic         ring_read;
+  logic [1:0]   write_pointer;
+  logic [1:0]   write_pointer_next;
+  logic         tvalid_next;
 
   assign pop = grad_tvalid && grad_tready;
+  assign take_next = !grad_tvalid || grad_tready;
+  assign ring_read = take_next && (!ring_empty || push);
 
   always_comb begin
     if (aborting) begin
-      count_next = count != 3'd0 && !pop ? 3'd1 : 3'd0;
+      write_pointer_next = 2'd0;
+    end else if (push) begin
+      write_pointer_next = write_pointer == 2'(RING - 1) ? 2'd0 : write_pointer + 2'd1;
     end else begin
-      count_next = count - {2'd0, pop} + {2'd0, push};
+      write_pointer_next = write_pointer;
     end
-    fill_index = count - {2'd0, pop};
+    tvalid_next = (grad_tvalid && !grad_tready) || (!aborting && !ring_empty) || push;
   end
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
-      count <= 3'd0;
+      write_pointer <= 2'd0;
       beat_taken <= 1'b0;
     end else begin
-      count <= count_next;
+      write_pointer <= write_pointer_next;
       beat_taken <= pop;
     end
   end
@@ -180,46 +190,109 @@ module fce_grad_out
     if (reset || port_reset) begin
       grad_tvalid <= 1'b0;
     end else begin
-      grad_tvalid <= count_next != 3'd0;
+      grad_tvalid <= tvalid_next;
     end
   end
 
-  logic queue_enable;
-  logic queue_clk;
+  // Ring places, each clocked in the cycle of its push
+  logic         push_soon;
+  logic [257:0] entry [RING];
+
+  assign push_soon = word_marker[WORD_PUSH_STAGE-1] || drain_marker[DRAIN_PUSH_STAGE-1];
+
+  for (genvar index = 0; index < RING; index++) begin : g_entry
+    logic         entry_enable;
+    logic         entry_clk;
+    logic [257:0] place;
+
+    always_ff @(posedge core_clk) begin
+      entry_enable <= (push_soon && write_pointer_next == 2'(index)) || reset;
+    end
+
+    fce_clock_gate u_entry_gate (
+      .clk         (core_clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      place <= push_beat;
+    end
+
+    assign entry[index] = place;
+  end
+
+  // Output register
+  // Unlike the other gates of the block, the output gates of the two streams
+  // take their enable straight from the ready port, because the ready is not
+  // known a cycle early. grad_tready then meets one enable pin instead of 258
+  // mux selects.
+  logic         output_pending;
+  logic         output_enable;
+  logic         output_clk;
+  logic [257:0] output_beat;
 
   always_ff @(posedge core_clk) begin
-    queue_enable <= count_next != 3'd0 || word_marker[WORD_PUSH_STAGE-1] || drain_marker[DRAIN_PUSH_STAGE-1] || reset;
+    output_pending <= !ring_empty || push || push_soon || reset;
   end
 
-  fce_clock_gate u_queue_gate (
+  assign output_enable = output_pending && take_next;
+
+  fce_clock_gate u_output_gate (
     .clk         (core_clk),
-    .enable      (queue_enable),
+    .enable      (output_enable),
     .test_enable (scan_en),
-    .gated_clk   (queue_clk)
+    .gated_clk   (output_clk)
   );
 
-  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic [257:0] behind;
+  // Each quarter of the output register keeps its own copy of the read
+  // pointer and the ring count, so that its selects stay beside it along the
+  // output strip. The copies change alike, and group 0's count also serves
+  // the control above.
+  localparam int GROUPS = 4;
 
-    if (index < DEPTH - 1) begin : g_shift
-      assign behind = entry[index + 1];
-    end else begin : g_tail
-      assign behind = entry[index];
-    end
+  logic [GROUPS-1:0] group_empty;
 
-    always_ff @(posedge queue_clk) begin
-      if (push && fill_index == 3'(index)) begin
-        entry[index] <= push_beat;
-      end else if (pop) begin
-        entry[index] <= behind;
+  assign ring_empty = group_empty[0];
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    localparam int LOW = 64 * group;
+    localparam int WIDTH = group == GROUPS - 1 ? 258 - LOW : 64;
+
+    logic [1:0]       read_pointer;
+    logic [1:0]       count;
+    logic [WIDTH-1:0] part;
+
+    always_ff @(posedge core_clk) begin
+      if (reset || aborting) begin
+        read_pointer <= 2'd0;
+        count <= 2'd0;
+      end else begin
+        count <= count + {1'b0, push} - {1'b0, ring_read};
+        if (ring_read) begin
+          read_pointer <= read_pointer == 2'(RING - 1) ? 2'd0 : read_pointer + 2'd1;
+        end
       end
     end
+
+    assign group_empty[group] = count == 2'd0;
+
+    always_ff @(posedge output_clk) begin
+      if (group_empty[group]) begin
+        part <= push_beat[LOW +: WIDTH];
+      end else begin
+        part <= entry[read_pointer][LOW +: WIDTH];
+      end
+    end
+
+    assign output_beat[LOW +: WIDTH] = part;
   end
 
-  assign grad_tdata = entry[0][255:0];
-  assign grad_tlast = entry[0][256];
-  assign grad_tuser = entry[0][257];
+  assign grad_tdata = output_beat[255:0];
+  assign grad_tlast = output_beat[256];
+  assign grad_tuser = output_beat[257];
 
-  assign busy = count != 3'd0 || word_marker != '0 || drain_marker != '0;
+  assign busy = grad_tvalid || !ring_empty || word_marker != '0 || drain_marker != '0;
 
 endmodule

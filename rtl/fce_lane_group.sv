@@ -2,7 +2,7 @@
 // group B for tokens 4 to 7, and the read-modify-write of its two dHidden
 // buffers. Each operation brings 8 products, which the lanes take LANES/2 a
 // cycle. In the dHidden phase they are added to the token's dHidden word,
-// which is read 4 edges after issue and written 3 + 16/LANES edges later, an
+// which is read 5 edges after issue and written 3 + 16/LANES edges later, an
 // odd distance that keeps the reads and writes of 16/LANES-cycle word periods
 // apart. In the dWeight phase each lane's sums circulate through its adder
 // and the capture registers, one active token of the group after another.
@@ -37,7 +37,7 @@ module fce_lane_group
   localparam int HALF = LANES / 2;
   localparam int STEPS = 16 / LANES;
   localparam int CHUNK = 32 * HALF;
-  localparam int LAST_STAGE = 6 + STEPS;
+  localparam int LAST_STAGE = 7 + STEPS;
 
   typedef struct packed {
     logic       valid;
@@ -93,34 +93,34 @@ module fce_lane_group
     end
   end
 
-  // dHidden read at edge 5, for the dHidden phase after the first row and the drain
+  // dHidden read at edge 6, for the dHidden phase after the first row and the drain
   logic read_needed;
   logic read_buffer;
 
-  assign read_needed = tag[3].valid && (tag[3].kind == OP_DRAIN || (tag[3].kind == OP_DHIDDEN && !tag[3].first_row));
+  assign read_needed = tag[4].valid && (tag[4].kind == OP_DRAIN || (tag[4].kind == OP_DHIDDEN && !tag[4].first_row));
 
   always_ff @(posedge region_clk) begin
     if (reset) begin
       dhidden_read <= 2'b00;
     end else begin
-      dhidden_read[0] <= read_needed && !tag[3].buffer;
-      dhidden_read[1] <= read_needed && tag[3].buffer;
+      dhidden_read[0] <= read_needed && !tag[4].buffer;
+      dhidden_read[1] <= read_needed && tag[4].buffer;
     end
   end
 
   always_ff @(posedge region_clk) begin
-    dhidden_read_addr <= tag[3].address;
-    read_buffer <= tag[4].buffer;
+    dhidden_read_addr <= tag[4].address;
+    read_buffer <= tag[5].buffer;
   end
 
-  // Lane clock, on at edges 6 to 7 + 16/LANES of each operation, only at edge 6 for the drain
+  // Lane clock, on at edges 7 to 8 + 16/LANES of each operation, only at edge 7 for the drain
   logic lane_enable_next;
   logic lane_enable;
   logic lane_clk;
 
   always_comb begin
-    lane_enable_next = tag[4].valid;
-    for (int stage = 5; stage <= LAST_STAGE - 1; stage++) begin
+    lane_enable_next = tag[5].valid;
+    for (int stage = 6; stage <= LAST_STAGE - 1; stage++) begin
       lane_enable_next = lane_enable_next || (tag[stage].valid && tag[stage].kind != OP_DRAIN);
     end
   end
@@ -145,12 +145,11 @@ module fce_lane_group
   logic         take_products;
   logic         take_read;
   logic         take_minus_zero;
-  logic         use_feedback;
 
-  assign take_products = tag[5].valid && tag[5].kind != OP_DRAIN;
-  assign take_read = tag[5].valid && (tag[5].kind == OP_DRAIN || (tag[5].kind == OP_DHIDDEN && !tag[5].first_row));
-  assign take_minus_zero = tag[5].valid && ((tag[5].kind == OP_DHIDDEN && tag[5].first_row)
-                                         || (tag[5].kind == OP_DWEIGHT && tag[5].first_term));
+  assign take_products = tag[6].valid && tag[6].kind != OP_DRAIN;
+  assign take_read = tag[6].valid && (tag[6].kind == OP_DRAIN || (tag[6].kind == OP_DHIDDEN && !tag[6].first_row));
+  assign take_minus_zero = tag[6].valid && ((tag[6].kind == OP_DHIDDEN && tag[6].first_row)
+                                         || (tag[6].kind == OP_DWEIGHT && tag[6].first_term));
 
   always_ff @(posedge lane_clk) begin
     if (take_products) begin
@@ -172,9 +171,18 @@ module fce_lane_group
     end
   end
 
+  // Feedback select, one register per lane, so each drives only its own
+  // lane's operand selects. Between loads a replica takes its neighbour's
+  // value (the same value) instead of holding its own, because synthesis
+  // merges registers whose inputs are identical.
+  logic            feedback_next;
+  logic [HALF-1:0] use_feedback;
+
+  assign feedback_next = tag[6].kind == OP_DWEIGHT && !tag[6].first_term;
+
   always_ff @(posedge region_clk) begin
-    if (take_products) begin
-      use_feedback <= tag[5].kind == OP_DWEIGHT && !tag[5].first_term;
+    for (int lane = 0; lane < HALF; lane++) begin
+      use_feedback[lane] <= take_products ? feedback_next : use_feedback[(lane + 1) % HALF];
     end
   end
 
@@ -188,7 +196,7 @@ module fce_lane_group
       .clk_mid (lane_clk),
       .clk_out (lane_clk),
       .a       (carry[32 * lane +: 32]),
-      .b       (use_feedback ? feedback[32 * lane +: 32] : old_word[32 * lane +: 32]),
+      .b       (use_feedback[lane] ? feedback[32 * lane +: 32] : old_word[32 * lane +: 32]),
       .sum     (lane_sum[32 * lane +: 32])
     );
   end
@@ -207,7 +215,7 @@ module fce_lane_group
     assign feedback = capture[STEPS - 3];
   end
 
-  // The whole word stands in the capture registers and the adders after edge 7 + 16/LANES.
+  // The whole word stands in the capture registers and the adders after edge 8 + 16/LANES.
   always_comb begin
     for (int index = 0; index < STEPS - 1; index++) begin
       sum_word[CHUNK * index +: CHUNK] = capture[index];

@@ -1,4 +1,4 @@
-// Loss output stage, a queue of 8 loss words with the stream's output register at its head
+// Loss output stage, a ring of 7 loss words behind the stream's output register
 
 module fce_loss_out (
   input  logic        core_clk,
@@ -48,29 +48,56 @@ module fce_loss_out (
 
   assign losses_complete = received == 4'(DEPTH);
 
-  // Queue, entry 0 on the stream. An abort keeps only the word on offer.
-  logic        pop;
-  logic [3:0]  count;
-  logic [3:0]  count_next;
-  logic [3:0]  fill_index;
-  logic [63:0] entry [DEPTH];
+  // Queue
+  // The output register holds the word on offer and the ring holds the
+  // words behind it. A push also writes the ring when it goes straight to
+  // the output register, and both pointers then step past it. An abort keeps
+  // only the word on offer.
+  localparam int RING = DEPTH - 1;
 
-  assign pop = loss_valid && loss_ready;
+  logic        take_next;
+  logic        ring_empty;
+  logic        ring_read;
+  logic [2:0]  ring_count;
+  logic [2:0]  ring_count_next;
+  logic [2:0]  write_pointer;
+  logic [2:0]  write_pointer_next;
+  logic [2:0]  read_pointer;
+  logic [2:0]  read_pointer_next;
+  logic        valid_next;
+
+  assign take_next = !loss_valid || loss_ready;
+  assign ring_empty = ring_count == 3'd0;
+  assign ring_read = take_next && (!ring_empty || push);
 
   always_comb begin
     if (aborting) begin
-      count_next = count != 4'd0 && !pop ? 4'd1 : 4'd0;
+      ring_count_next = 3'd0;
+      write_pointer_next = 3'd0;
+      read_pointer_next = 3'd0;
     end else begin
-      count_next = count - {3'd0, pop} + {3'd0, push};
+      ring_count_next = ring_count + {2'd0, push} - {2'd0, ring_read};
+      write_pointer_next = write_pointer;
+      read_pointer_next = read_pointer;
+      if (push) begin
+        write_pointer_next = write_pointer == 3'(RING - 1) ? 3'd0 : write_pointer + 3'd1;
+      end
+      if (ring_read) begin
+        read_pointer_next = read_pointer == 3'(RING - 1) ? 3'd0 : read_pointer + 3'd1;
+      end
     end
-    fill_index = count - {3'd0, pop};
+    valid_next = (loss_valid && !loss_ready) || (!aborting && !ring_empty) || push;
   end
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
-      count <= 4'd0;
+      ring_count <= 3'd0;
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
     end else begin
-      count <= count_next;
+      ring_count <= ring_count_next;
+      write_pointer <= write_pointer_next;
+      read_pointer <= read_pointer_next;
     end
   end
 
@@ -78,46 +105,62 @@ module fce_loss_out (
     if (reset || port_reset) begin
       loss_valid <= 1'b0;
     end else begin
-      loss_valid <= count_next != 4'd0;
+      loss_valid <= valid_next;
     end
   end
 
-  // The words arrive while the finishing step is under way, so the queue is
-  // clocked from the finish pulse until it is empty again.
-  logic queue_enable;
-  logic queue_clk;
+  // The words arrive while the finishing step is under way, so the ring is
+  // clocked from the finish pulse until the last word.
+  logic        ring_enable;
+  logic        ring_clk;
+  logic [63:0] entry [RING];
 
   always_ff @(posedge core_clk) begin
-    queue_enable <= count_next != 4'd0 || expecting || stats_finish || reset;
+    ring_enable <= expecting || stats_finish || reset;
   end
 
-  fce_clock_gate u_queue_gate (
+  fce_clock_gate u_ring_gate (
     .clk         (core_clk),
-    .enable      (queue_enable),
+    .enable      (ring_enable),
     .test_enable (scan_en),
-    .gated_clk   (queue_clk)
+    .gated_clk   (ring_clk)
   );
 
-  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic [63:0] behind;
-
-    if (index < DEPTH - 1) begin : g_shift
-      assign behind = entry[index + 1];
-    end else begin : g_tail
-      assign behind = entry[index];
-    end
-
-    always_ff @(posedge queue_clk) begin
-      if (push && fill_index == 4'(index)) begin
+  always_ff @(posedge ring_clk) begin
+    for (int index = 0; index < RING; index++) begin
+      if (push && write_pointer == 3'(index)) begin
         entry[index] <= stats_loss_word;
-      end else if (pop) begin
-        entry[index] <= behind;
       end
     end
   end
 
-  assign loss_data = entry[0];
-  assign loss_empty = count == 4'd0;
-  assign busy = count != 4'd0;
+  // Output register
+  // Unlike the other gates of the block, the output gates of the two streams
+  // take their enable straight from the ready port, because the ready is not
+  // known a cycle early. loss_ready then meets one enable pin instead of 64
+  // mux selects.
+  logic        output_pending;
+  logic        output_enable;
+  logic        output_clk;
+
+  always_ff @(posedge core_clk) begin
+    output_pending <= !ring_empty || expecting || stats_finish || reset;
+  end
+
+  assign output_enable = output_pending && take_next;
+
+  fce_clock_gate u_output_gate (
+    .clk         (core_clk),
+    .enable      (output_enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    loss_data <= ring_empty ? stats_loss_word : entry[read_pointer];
+  end
+
+  assign busy = loss_valid || !ring_empty;
+  assign loss_empty = !busy;
 
 endmodule

@@ -53,8 +53,8 @@ module fce_seq
   localparam logic [3:0] DWEIGHT_STEP_LAST = 4'(DWEIGHT_STEPS - 1);
   localparam logic [2:0] CREDITS = 3'(GRAD_QUEUE_DEPTH);
 
-  // A dWeight beat enters the queue DWEIGHT_STEPS + 18 edges after its word
-  // starts and a drain beat 6 edges after its issue, so we hold the drain
+  // A dWeight beat enters the queue DWEIGHT_STEPS + 19 edges after its word
+  // starts and a drain beat 7 edges after its issue, so we hold the drain
   // back this long to keep the beats in order.
   localparam logic [6:0] DRAIN_GAP = 7'd12;
 
@@ -138,11 +138,14 @@ module fce_seq
 
   // Registered conditions
   // The stall bits trail the buffers' full flags by a cycle, so a row's last
-  // word is written at least two cycles before its first read.
+  // word is written at least two cycles before its first read. Rows are many
+  // cycles apart, so the next row number is formed a cycle ahead, which keeps
+  // its 20-bit carry off the state decode.
   logic [1:0]  stall;
   logic [3:0]  pair_ready;
   logic [31:0] slot_target;
   logic        target_hit;
+  logic [19:0] row_after;
 
   always_ff @(posedge core_clk) begin
     stall <= ~weight_full;
@@ -152,6 +155,7 @@ module fce_seq
     slot_target <= target[slot];
     target_hit <= slot_target == {12'd0, row};
     row_is_last <= row == row_final;
+    row_after <= row + 20'd1;
   end
 
   // Next position and the operation to issue
@@ -447,7 +451,7 @@ module fce_seq
         state_next = pass2 ? DRAIN_WAIT : FINISH_WAIT;
         wait_count_next = pass2 ? DRAIN_GAP : FINISH_GAP;
       end else begin
-        row_next = row + 20'd1;
+        row_next = row_after;
         row_first_next = 1'b0;
         if (!stall[!read_buffer]) begin
           start_row = 1'b1;

@@ -1,10 +1,11 @@
 // Statistics unit: running maximum and sum of exponentials, log-sum-exp and loss
 // At the first row a token loads m = z and s = 1.0. At every later row the
-// unit takes m' = max(m, z), forms m - m' and z - m' on its adder, their
-// exponentials on its exp unit, rounds s * exp(m - m') on its multiplier and
-// adds exp(z - m'). The finish pulse then walks the tokens in order: log(s) on
-// the log unit, lse = m + log(s) and loss = lse - t on the adder, and one loss
-// word per token, zero for an inactive token.
+// unit fetches m, compares it with z in a cycle of its own and writes
+// m' = max(m, z), forms m - m' and z - m' on its adder, their exponentials on
+// its exp unit, rounds s * exp(m - m') on its multiplier and adds exp(z - m').
+// The finish pulse then walks the tokens in order: log(s) on the log unit,
+// lse = m + log(s) and loss = lse - t on the adder, and one loss word per
+// token, zero for an inactive token.
 module fce_stats (
   input  logic        clk,
   input  logic        rst,
@@ -23,6 +24,8 @@ module fce_stats (
 
   typedef enum logic [3:0] {
     STATE_IDLE,
+    STATE_FETCH,
+    STATE_COMPARE,
     STATE_MAX_DIFF,
     STATE_LOGIT_DIFF,
     STATE_SETTLE,
@@ -43,12 +46,15 @@ module fce_stats (
   logic [31:0] target_logit [8];
 
   // sequence state
+  // The token is also kept one-hot, for the write enables of the token state.
   state_t      state;
   logic [2:0]  token;
+  logic [7:0]  token_select;
   logic [31:0] logit;
   logic [1:0]  settle;
   logic        exp_ready;
   logic        product_ready;
+  logic        logit_greater;
 
   // shared units
   logic [31:0] add_a;
@@ -101,37 +107,35 @@ module fce_stats (
   );
 
   // new maximum
-  // The compare is IEEE with zero-exponent values taken as +0, and false when
-  // either side is NaN.
-  logic [31:0] max_old;
+  // The fetch step leaves m in add_a. The compare is IEEE with zero-exponent
+  // values taken as +0, and false when either side is NaN.
   logic        logit_zero;
   logic        max_zero;
   logic        logit_negative;
   logic        max_negative;
   logic        either_nan;
-  logic        logit_greater;
+  logic        compare_greater;
   logic [31:0] max_new;
 
-  assign max_old = running_max[token];
   assign logit_zero = logit[30:23] == 8'd0;
-  assign max_zero = max_old[30:23] == 8'd0;
+  assign max_zero = add_a[30:23] == 8'd0;
   assign logit_negative = logit[31] && !logit_zero;
-  assign max_negative = max_old[31] && !max_zero;
-  assign either_nan = (logit[30:23] == 8'hFF && logit[22:0] != 23'd0) || (max_old[30:23] == 8'hFF && max_old[22:0] != 23'd0);
+  assign max_negative = add_a[31] && !max_zero;
+  assign either_nan = (logit[30:23] == 8'hFF && logit[22:0] != 23'd0) || (add_a[30:23] == 8'hFF && add_a[22:0] != 23'd0);
 
   always_comb begin
     if (either_nan) begin
-      logit_greater = 1'b0;
+      compare_greater = 1'b0;
     end else if (logit_negative != max_negative) begin
-      logit_greater = max_negative;
+      compare_greater = max_negative;
     end else if (logit_negative) begin
-      logit_greater = logit[30:0] < max_old[30:0];
+      compare_greater = logit[30:0] < add_a[30:0];
     end else begin
-      logit_greater = !logit_zero && (max_zero || logit[30:0] > max_old[30:0]);
+      compare_greater = !logit_zero && (max_zero || logit[30:0] > add_a[30:0]);
     end
   end
 
-  assign max_new = logit_greater ? logit : max_old;
+  assign max_new = logit_greater ? logit : add_a;
 
   // sequence
   logic last_token;
@@ -154,8 +158,14 @@ module fce_stats (
           if (finish) begin
             state <= STATE_LOG;
           end else if (in_valid && !in_first_row) begin
-            state <= STATE_MAX_DIFF;
+            state <= STATE_FETCH;
           end
+        end
+        STATE_FETCH: begin
+          state <= STATE_COMPARE;
+        end
+        STATE_COMPARE: begin
+          state <= STATE_MAX_DIFF;
         end
         STATE_MAX_DIFF: begin
           state <= STATE_LOGIT_DIFF;
@@ -235,18 +245,24 @@ module fce_stats (
       STATE_IDLE: begin
         if (finish) begin
           token <= 3'd0;
+          token_select <= 8'd1;
         end else if (in_valid) begin
           token <= in_token;
+          token_select <= 8'd1 << in_token;
           logit <= in_logit;
         end
       end
+      STATE_FETCH: begin
+        add_a <= running_max[token];
+      end
+      STATE_COMPARE: begin
+        logit_greater <= compare_greater;
+      end
       STATE_MAX_DIFF: begin
-        add_a <= max_old;
         add_b <= {!max_new[31], max_new[30:0]};
       end
       STATE_LOGIT_DIFF: begin
         add_a <= logit;
-        add_b <= {!max_old[31], max_old[30:0]};
       end
       STATE_WAIT_EXP_MAX: begin
         exp_ready <= 1'b0;
@@ -261,7 +277,7 @@ module fce_stats (
           settle <= 2'd2;
         end
       end
-      STATE_SUM, STATE_LSE, STATE_LOSS: begin
+      STATE_SUM, STATE_LOSS: begin
         settle <= settle - 2'd1;
       end
       STATE_WAIT_LOG: begin
@@ -271,43 +287,47 @@ module fce_stats (
           settle <= 2'd2;
         end
       end
+      STATE_LSE: begin
+        settle <= settle - 2'd1;
+        if (settle == 2'd0) begin
+          add_a <= sum;
+          add_b <= {!target_logit[token][31], target_logit[token][30:0]};
+          settle <= 2'd2;
+        end
+      end
+      STATE_EMIT: begin
+        token <= token + 3'd1;
+        token_select <= {token_select[6:0], token_select[7]};
+      end
       default: begin
       end
     endcase
-
-    if (state == STATE_LSE && settle == 2'd0) begin
-      add_a <= sum;
-      add_b <= {!target_logit[token][31], target_logit[token][30:0]};
-      settle <= 2'd2;
-    end
-
-    if (state == STATE_EMIT) begin
-      token <= token + 3'd1;
-    end
   end
 
   // token state updates
   always_ff @(posedge clk) begin
-    if (state == STATE_IDLE && in_valid && !finish) begin
-      if (in_first_row) begin
-        running_max[in_token] <= in_logit;
-        running_sum[in_token] <= 32'h3F800000;
-        target_logit[in_token] <= in_target_row ? in_logit : 32'd0;
-      end else if (in_target_row) begin
-        target_logit[in_token] <= in_logit;
+    for (int index = 0; index < 8; index++) begin
+      if (state == STATE_IDLE && in_valid && !finish && in_token == 3'(index)) begin
+        if (in_first_row) begin
+          running_max[index] <= in_logit;
+          running_sum[index] <= 32'h3F800000;
+          target_logit[index] <= in_target_row ? in_logit : 32'd0;
+        end else if (in_target_row) begin
+          target_logit[index] <= in_logit;
+        end
       end
-    end
 
-    if (state == STATE_MAX_DIFF) begin
-      running_max[token] <= max_new;
-    end
+      if (state == STATE_MAX_DIFF && token_select[index]) begin
+        running_max[index] <= max_new;
+      end
 
-    if (state == STATE_SUM && settle == 2'd0) begin
-      running_sum[token] <= sum;
-    end
+      if (state == STATE_SUM && settle == 2'd0 && token_select[index]) begin
+        running_sum[index] <= sum;
+      end
 
-    if (state == STATE_LSE && settle == 2'd0) begin
-      lse[token] <= sum;
+      if (state == STATE_LSE && settle == 2'd0 && token_select[index]) begin
+        lse[index] <= sum;
+      end
     end
   end
 

@@ -391,7 +391,7 @@ module issime_fce
 
   // Dot-product array
   logic [15:0] grad [8];
-  logic [31:0] product [8];
+  logic [31:0] lane_product [8];
   logic        stats_valid;
   logic        grad_valid;
   logic [2:0]  logit_token;
@@ -411,7 +411,7 @@ module issime_fce
     .weight_read_data (weight_read_data),
     .hidden_read_data (hidden_read_data),
     .grad             (grad),
-    .product          (product),
+    .lane_product     (lane_product),
     .stats_valid      (stats_valid),
     .grad_valid       (grad_valid),
     .logit_token      (logit_token),
@@ -477,7 +477,7 @@ module issime_fce
     .reset              (core_reset),
     .scan_en            (scan_en),
     .op                 (op),
-    .product            (product),
+    .product            (lane_product),
     .dhidden_read       (dhidden_read[0]),
     .dhidden_read_addr  (dhidden_read_addr[0]),
     .dhidden_write      (dhidden_write[0]),
@@ -499,7 +499,7 @@ module issime_fce
     .reset              (core_reset),
     .scan_en            (scan_en),
     .op                 (op),
-    .product            (product),
+    .product            (lane_product),
     .dhidden_read       (dhidden_read[1]),
     .dhidden_read_addr  (dhidden_read_addr[1]),
     .dhidden_write      (dhidden_write[1]),
@@ -599,6 +599,15 @@ module issime_fce
     .busy             (loss_busy)
   );
 
-  assign units_busy = dot_busy || lane_busy != 2'b00 || grad_out_busy || loss_busy || weight_busy || hidden_busy;
+  // The busy flags come from every corner of the block, so their sum is
+  // registered before the sequencer sees it. It looks at the sum only after
+  // its last issue, behind a credit or a settling count.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      units_busy <= 1'b0;
+    end else begin
+      units_busy <= dot_busy || lane_busy != 2'b00 || grad_out_busy || loss_busy || weight_busy || hidden_busy;
+    end
+  end
 
 endmodule
