@@ -1123,8 +1123,8 @@ module issime_fce_tb;
     report_row_time(figure);
   endtask
 
-  // odd V, framing errors, buffer rewrite, special values and pass 2 rows
-  // of their own
+  // odd V, framing errors, buffer rewrite, special values, pass 2 rows of
+  // their own, and products and sums at the range boundaries
   task automatic test_small();
     run_case("small_odd");
 
@@ -1153,6 +1153,7 @@ module issime_fce_tb;
     run_case("special");
     run_case("twopass");
     run_case("twopass_zero");
+    run_case("boundary");
   endtask
 
   task automatic test_random();

@@ -297,6 +297,192 @@ def ignore_bits_case():
                       retargets=retargets)
 
 
+# Product classes at the multiplier's overflow and flush limits, as the sum
+# of the two biased exponents and whether the significand product is at
+# least 2 (wide) or below 2 (narrow). At sums of 381 and 127 a wide product
+# and a narrow one fall on different sides of the limit.
+OVERFLOW_CLASSES = [(381, True), (381, False), (380, True), (382, False)]
+FLUSH_CLASSES = [(127, True), (127, False), (126, True), (128, False)]
+GRADIENT_OVERFLOW_CLASSES = [(381, True), (381, False), (380, True), (380, False)]
+
+
+def boundary_operand(rng, other, exp_sum, wide, sign=0):
+    """A BF16 value whose product with other has the given exponent sum and significand class."""
+    other_exp = (other >> 7) & 0xFF
+    other_sig = 0x80 | (other & 0x7F)
+    exponent = exp_sum - other_exp
+    least_wide = -(-(1 << 15) // other_sig) - 128
+    low, high = (least_wide, 0x7F) if wide else (0, min(least_wide - 1, 0x7F))
+    if not 1 <= exponent <= 254 or low > high:
+        raise ValueError(f"no operand for {other:04x} at exponent sum {exp_sum}, wide {wide}")
+    return (sign << 15) | (exponent << 7) | rng.randint(low, high)
+
+
+def tile_gradients(V, loss_scale, targets, hidden, weights):
+    """The BF16 gradient of every token and row, as the block forms it."""
+    gradients = []
+    for t in range(8):
+        logits = [fce.token_logit(hidden[t], weights[v]) for v in range(V)]
+        m = logits[0]
+        s = fce.FP32_ONE
+        for z in logits[1:]:
+            m_next = z if fce.fp32_gt(z, m) else m
+            rescaled = fce.fp32_mul(s, fce.fp32_exp(fce.fp32_sub(m, m_next)))
+            s = fce.fp32_add(rescaled, fce.fp32_exp(fce.fp32_sub(z, m_next)))
+            m = m_next
+        lse = fce.fp32_add(m, fce.fp32_log(s))
+        row = []
+        for v in range(V):
+            d = fce.fp32_exp(fce.fp32_sub(logits[v], lse))
+            if v == targets[t]:
+                d = fce.fp32_sub(d, fce.FP32_ONE)
+            row.append(fce.fp32_mul_to_bf16(d, loss_scale))
+        gradients.append(row)
+    return gradients
+
+
+def boundary_case():
+    # Tokens 0 to 4 are exposed tokens. Row 1 holds products of about 2^128
+    # and is -inf, row 2 holds products of about 2^127 that stay finite, so
+    # row 0 is the largest logit, s is exactly 1 and the lse word shows row 0
+    # exactly. Row 0 sums products near 2^-126 and pairs of partial sums that
+    # cancel exactly. With target 2 the loss word shows row 2, and every
+    # gradient is 0 or +-1.5, the loss scale. Tokens 5 to 7 have ordinary
+    # logits, so their gradients take many values below 1.
+    #
+    # Words 0 to 3 form the logits. Each element has a weight in one row
+    # only, and the row of each position rotates, so every multiplier meets
+    # every row. Words 4 and 5 have zero hidden values and words 6 and 7 zero
+    # weights, so each of their gradient products stands alone in one dHidden
+    # or dWeight element.
+    rng = random.Random(5400)
+    H = 64
+    V = 3
+    loss_scale = 0x3FC00000
+    exposed = range(5)
+    ordinary = range(5, 8)
+    targets = [2, 2, 1, 2, 2] + [rng.randrange(V) for _ in ordinary]
+    hidden = [[0] * H for _ in range(8)]
+    weights = [[0] * H for _ in range(V)]
+
+    row_of_position = [
+        [0, 0, 0, 0, 1, 1, 2, 2],
+        [2, 2, 1, 1, 0, 0, 0, 0],
+        [0, 0, 0, 0, 2, 2, 1, 1],
+        [1, 1, 2, 2, 0, 0, 0, 0],
+    ]
+    rows = [[8 * word + position for word in range(4) for position in range(8)
+             if row_of_position[word][position] == v] for v in range(V)]
+
+    # row 0 weights near 2^-63, mirrored where partial sums cancel
+    for i in rows[0]:
+        weights[0][i] = (rng.getrandbits(1) << 15) | (64 << 7) | rng.randint(0x10, 0x7F)
+        weights[1][i] = to_bf16(rng.gauss(0.0, 1.0))
+        weights[2][i] = to_bf16(rng.gauss(0.0, 1.0))
+    for i in (12, 16, 28):
+        weights[0][i] = weights[0][0]
+
+    for i in rows[1]:
+        weights[1][i] = 0x8000 | (191 << 7) | rng.randint(0x20, 0x7F)
+    for i in rows[2]:
+        weights[2][i] = (rng.getrandbits(1) << 15) | (191 << 7) | rng.randint(0x20, 0x7F)
+
+    # Row 1 of every exposed token meets each overflow class at two positions.
+    for t in exposed:
+        for i in rows[1]:
+            exp_sum, wide = OVERFLOW_CLASSES[(t + i) % 4]
+            hidden[t][i] = boundary_operand(rng, weights[1][i], exp_sum, wide)
+
+    # Row 2 pairs products of opposite signs on one pair adder, so it can
+    # stay below 2^128. We draw again until it is finite and negative.
+    for t in exposed:
+        for _ in range(100):
+            for index, i in enumerate(rows[2]):
+                exp_sum, wide = OVERFLOW_CLASSES[1 + (t + index) % 2]
+                sign = (weights[2][i] >> 15) ^ (index % 2) ^ ((i >> 3) % 2)
+                hidden[t][i] = boundary_operand(rng, weights[2][i], exp_sum, wide, sign)
+            logit = fce.token_logit(hidden[t], weights[2])
+            if logit >> 31 and logit & 0x7F800000 != 0x7F800000:
+                break
+        else:
+            raise ValueError(f"boundary: row 2 of token {t} is not finite and negative")
+
+    # Row 0: exact cancellations and products at the flush boundary. The
+    # words of a cancelling pair hold nothing else.
+    flush_words = {0: (2, 3), 1: (0, 1), 2: (0, 1, 2, 3), 3: (), 4: (1, 3)}
+    cancel = {0: [(0, 0x5F31), (12, 0xDF31)],
+              1: [(16, 0xDEA7), (28, 0x5EA7)],
+              3: [(0, 0xDE65), (12, 0x5E65), (16, 0x5F0B), (28, 0xDF0B)],
+              4: [(0, 0x5E9D), (16, 0xDE9D)]}
+    for t in exposed:
+        for i in rows[0]:
+            if i // 8 in flush_words[t]:
+                exp_sum, wide = FLUSH_CLASSES[(t + i) % 4]
+                hidden[t][i] = boundary_operand(rng, weights[0][i], exp_sum, wide, weights[0][i] >> 15)
+        for i, value in cancel.get(t, ()):
+            hidden[t][i] = value
+
+    for t in ordinary:
+        for i in rows[0]:
+            hidden[t][i] = to_bf16(rng.gauss(0.0, 8.0))
+
+    # gradient products
+    gradients = tile_gradients(V, loss_scale, targets, hidden, weights)
+    small = [(t, v) for t in ordinary for v in range(V)
+             if 1 <= (gradients[t][v] >> 7) & 0xFF <= 125 and gradients[t][v] & 0x7F]
+    if len(small) < 3:
+        raise ValueError(f"boundary: only {len(small)} small gradients")
+    probes = []
+
+    # dHidden: word 4 at the overflow boundary with the gradients of +-1.5,
+    # word 5 at the flush boundary with small gradients
+    for position in range(8):
+        i = 32 + position
+        v = 0 if position < 4 else 2
+        exp_sum, wide = GRADIENT_OVERFLOW_CLASSES[(position + 2) % 4]
+        weights[v][i] = boundary_operand(rng, 0x3FC0, exp_sum, wide, rng.getrandbits(1))
+        probes.append(("dhidden", exposed[position % 5] if v == 0 else 0, v, i))
+
+        i = 40 + position
+        t, v = small[position % len(small)]
+        exp_sum, wide = FLUSH_CLASSES[position % 4]
+        weights[v][i] = boundary_operand(rng, gradients[t][v], exp_sum, wide, rng.getrandbits(1))
+        probes.append(("dhidden", t, v, i))
+
+    # dWeight: word 6 at the overflow boundary, word 7 at the flush boundary
+    for position in range(8):
+        i = 48 + position
+        t = exposed[position % 5]
+        exp_sum, wide = GRADIENT_OVERFLOW_CLASSES[(position + 1) % 4]
+        hidden[t][i] = boundary_operand(rng, 0x3FC0, exp_sum, wide, rng.getrandbits(1))
+        probes.append(("dweight", t, 0, i))
+
+        i = 56 + position
+        t, v = small[(position + 3) % len(small)]
+        exp_sum, wide = FLUSH_CLASSES[(position + 1) % 4]
+        hidden[t][i] = boundary_operand(rng, gradients[t][v], exp_sum, wide, rng.getrandbits(1))
+        probes.append(("dweight", t, v, i))
+
+    if tile_gradients(V, loss_scale, targets, hidden, weights) != gradients:
+        raise ValueError("boundary: the gradient probes change the gradients")
+
+    # Each probe product is alone in its output element, where a flushed
+    # product can meet a zero of the other sign.
+    _, grad_beats = fce.run_tile(H, V, 0xFF, NO_IGNORE, loss_scale, targets, hidden, weights)
+    elements = [fce.unpack_word(beat, 32, 8) for beat in grad_beats]
+    for kind, t, v, i in probes:
+        if kind == "dhidden":
+            product = fce.bf16_mul(gradients[t][v], weights[v][i])
+            output = elements[V * 8 + t * 8 + i // 8][i % 8]
+        else:
+            product = fce.bf16_mul(gradients[t][v], hidden[t][i])
+            output = elements[v * 8 + i // 8][i % 8]
+        if output != product and (output | product) & 0x7FFFFFFF:
+            raise ValueError(f"boundary: {kind} element {i} of token {t}, row {v} is {output:08x}, not {product:08x}")
+
+    return write_case("boundary", H, V, 0xFF, NO_IGNORE, loss_scale, targets, hidden, weights)
+
+
 def main():
     size = workload_cases()
     size += small_odd_case()
@@ -306,6 +492,7 @@ def main():
     size += special_case()
     size += twopass_cases()
     size += ignore_bits_case()
+    size += boundary_case()
     print(f"total bytes={size}")
 
 
