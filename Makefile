@@ -125,11 +125,17 @@ $(BUILD_DIR)/place.inputs: $(BUILD_DIR)/stitch.odb FORCE
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.inputs
 	$(call run_openroad,place)
 
+$(BUILD_DIR)/place_repair.inputs: $(BUILD_DIR)/place.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/place.odb flow/place_repair.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+
+$(BUILD_DIR)/place_repair.odb: $(BUILD_DIR)/place_repair.inputs
+	$(call run_openroad,place_repair)
+
 $(BUILD_DIR)/reports/place.png: $(BUILD_DIR)/place.odb flow/place_image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -no_init flow/place_image.tcl > $(BUILD_DIR)/logs/place_image.log 2>&1
 	@test -s $@ || { tail -n 20 $(BUILD_DIR)/logs/place_image.log; exit 1; }
 
-.PHONY: synth floorplan tapcell pdn scan global_place stitch place check-floorplan ci-flow clean
+.PHONY: synth floorplan tapcell pdn scan global_place stitch place place_repair check-floorplan ci-flow clean
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 tapcell: $(BUILD_DIR)/tapcell.odb
@@ -138,6 +144,7 @@ scan: $(BUILD_DIR)/scan.odb
 global_place: $(BUILD_DIR)/global_place.odb
 stitch: $(BUILD_DIR)/stitch.odb
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/reports/place.png
+place_repair: $(BUILD_DIR)/place_repair.odb
 
 # Floorplan and scan check of a placed database
 CHECK_DB ?= $(BUILD_DIR)/place.odb

@@ -17,6 +17,7 @@ Running
    make synth              # netlist and cell report
    make floorplan          # outline, macros, pins
    make place              # every stage up to the placed database
+   make place_repair       # setup repair on the placed database
    make check-floorplan    # floorplan and scan check of place.odb
    make ci-flow            # synthesis to stitched chains, then the check
 
@@ -72,6 +73,10 @@ Stages
      - ``flow/place.tcl``, ``flow/place_image.tcl``
      - ``place.odb``
      - ``place_timing.txt``, ``place_utilization.txt``, ``place.png``
+   * - ``place_repair``
+     - ``flow/place_repair.tcl``
+     - ``place_repair.odb``
+     - ``place_repair_timing.txt``
 
 Logs are in ``build/issime_fce/logs`` and reports in
 ``build/issime_fce/reports``, with the run time of each stage in

@@ -340,6 +340,31 @@ two hidden buffers and sums g[t] x h[t][i] over its active tokens, for LANES/2
 indices a cycle. The output stage adds the two groups' sums and queues one
 256-bit beat per word.
 
+Pipeline figures
+~~~~~~~~~~~~~~~~
+
+These follow from the RTL and are what the testbench and the schedule rely
+on. Counted in clock edges from the edge at which the sequencer issues an
+operation:
+
+- A logit reaches the statistics or gradient unit 18 edges after its token's
+  last word is issued (read, operand register, 2 multiplier stages, 3 adder
+  levels of 2 stages each, the partial-sum ring and the final sum).
+- The statistics unit takes up to 53 cycles for a token and the gradient unit
+  sets a token's gradient 52 cycles after its logit, both inside the 64-cycle
+  slot floor. The finishing step after pass 1 takes about 600 cycles for 8
+  tokens, and pass 2 starts once the 8 loss words are in the loss queue.
+- Pass 1 starts only after the whole hidden tile is in, while weight rows 0
+  and 1 may already arrive.
+- The gradient queue holds 4 beats, and the sequencer holds one credit per
+  entry. dWeight beats leave one every 64/LANES cycles, and the dHidden drain
+  sends 4 beats every 9 cycles. The loss queue holds 8 words.
+- An abort stops issue at once. Work already issued completes, the queues
+  keep only the beat on offer, and the core reports quiet 72 cycles after its
+  units are idle.
+- A target of 2^20 or more never matches a row, so its target logit stays
+  +0.
+
 Memories
 --------
 
