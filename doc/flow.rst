@@ -160,6 +160,14 @@ against the floorplan and the scan targets:
      - 9 chains from ``scan_in[i]`` to ``scan_out[i]``, together holding
        every scan flip-flop
 
+The check fails on a broken copy of a placed database, which
+``tests/faults/break_floorplan.tcl`` makes (a weight pin on the north edge, a
+weight buffer turned to R0 and signals allowed on M8)::
+
+   SOURCE_DB=build/issime_fce/place.odb BROKEN_DB=build/broken.odb \
+     openroad -no_splash -exit tests/faults/break_floorplan.tcl
+   make check-floorplan CHECK_DB=build/broken.odb
+
 Constraints
 -----------
 
