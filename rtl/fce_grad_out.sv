@@ -37,35 +37,36 @@ module fce_grad_out
 
   // Counted in edges from a dWeight word's first step (edge 1), group A's
   // sums are taken at WORD_STEPS + 9 and group B's at WORD_STEPS + 10.
-  // Element i is added at WORD_STEPS + 11 + i and the beat is pushed at
-  // WORD_STEPS + 20. A drain beat is pushed at edge 8.
+  // Element i is added at WORD_STEPS + 11 + i, the beat is staged at
+  // WORD_STEPS + 20 and it enters the queue one edge later. A drain beat is
+  // staged at edge 8.
   localparam int TAKE_A_STAGE = WORD_STEPS + 8;
   localparam int TAKE_B_STAGE = WORD_STEPS + 9;
   localparam int WORD_PUSH_STAGE = WORD_STEPS + 19;
   localparam int DRAIN_PUSH_STAGE = 7;
 
   // Beat markers
-  logic [WORD_PUSH_STAGE:2]  word_marker;
-  logic [WORD_PUSH_STAGE:2]  word_last;
-  logic [DRAIN_PUSH_STAGE:2] drain_marker;
-  logic [DRAIN_PUSH_STAGE:2] drain_zero;
-  logic [DRAIN_PUSH_STAGE:2] drain_group_b;
-  logic [DRAIN_PUSH_STAGE:2] drain_last;
+  logic [WORD_PUSH_STAGE-1:2]  word_marker;
+  logic [WORD_PUSH_STAGE:2]    word_last;
+  logic [DRAIN_PUSH_STAGE-1:2] drain_marker;
+  logic [DRAIN_PUSH_STAGE-1:2] drain_zero;
+  logic [DRAIN_PUSH_STAGE-1:2] drain_group_b;
+  logic [DRAIN_PUSH_STAGE:2]   drain_last;
 
   always_ff @(posedge region_clk) begin
     if (reset) begin
       word_marker <= '0;
       drain_marker <= '0;
     end else begin
-      word_marker <= {word_marker[WORD_PUSH_STAGE-1:2], op.beat && op.kind == OP_DWEIGHT};
-      drain_marker <= {drain_marker[DRAIN_PUSH_STAGE-1:2], op.beat && op.kind == OP_DRAIN};
+      word_marker <= {word_marker[WORD_PUSH_STAGE-2:2], op.beat && op.kind == OP_DWEIGHT};
+      drain_marker <= {drain_marker[DRAIN_PUSH_STAGE-2:2], op.beat && op.kind == OP_DRAIN};
     end
   end
 
   always_ff @(posedge region_clk) begin
     word_last <= {word_last[WORD_PUSH_STAGE-1:2], op.last_word};
-    drain_zero <= {drain_zero[DRAIN_PUSH_STAGE-1:2], !op.valid};
-    drain_group_b <= {drain_group_b[DRAIN_PUSH_STAGE-1:2], op.group_b};
+    drain_zero <= {drain_zero[DRAIN_PUSH_STAGE-2:2], !op.valid};
+    drain_group_b <= {drain_group_b[DRAIN_PUSH_STAGE-2:2], op.group_b};
     drain_last <= {drain_last[DRAIN_PUSH_STAGE-1:2], op.last_word};
   end
 
@@ -127,24 +128,93 @@ module fce_grad_out
   end
 
   // Push
-  logic         push_word;
-  logic         push_drain;
+  // The beat is staged in a register before the queue, because its selects
+  // fan out to every bit of the beat and get a cycle of their own.
+  localparam int GROUPS = 4;
+
+  logic         stage_soon;
+  logic         staging;
+  logic         stage_enable;
+  logic         stage_clk;
+  logic [257:0] staged_beat;
+  logic         pushing;
   logic         push;
-  logic [257:0] push_beat;
 
-  assign push_word = word_marker[WORD_PUSH_STAGE];
-  assign push_drain = drain_marker[DRAIN_PUSH_STAGE];
-  assign push = (push_word || push_drain) && !aborting;
+  assign stage_soon = word_marker[WORD_PUSH_STAGE-1] || drain_marker[DRAIN_PUSH_STAGE-1];
 
-  always_comb begin
-    if (push_word) begin
-      push_beat = {1'b0, word_last[WORD_PUSH_STAGE], element_sum, row_sum};
-    end else if (drain_zero[DRAIN_PUSH_STAGE]) begin
-      push_beat = {1'b1, drain_last[DRAIN_PUSH_STAGE], 256'd0};
+  // A register of its own carries the push to the control.
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      staging <= 1'b0;
+      pushing <= 1'b0;
     end else begin
-      push_beat = {1'b1, drain_last[DRAIN_PUSH_STAGE], drain_group_b[DRAIN_PUSH_STAGE] ? drain_word_b : drain_word_a};
+      staging <= stage_soon;
+      pushing <= staging;
     end
   end
+
+  always_ff @(posedge core_clk) begin
+    stage_enable <= stage_soon || reset;
+  end
+
+  fce_clock_gate u_stage_gate (
+    .clk         (core_clk),
+    .enable      (stage_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  // Each quarter of the beat has its own copy of the source selects, loaded
+  // with the markers' next values. Between loads a copy takes its
+  // neighbour's value (the same value) instead of holding its own, because
+  // synthesis merges registers whose inputs are identical.
+  logic [GROUPS-1:0] from_word;
+  logic [GROUPS-1:0] from_zero;
+  logic [GROUPS-1:0] from_group_b;
+
+  always_ff @(posedge core_clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      if (stage_soon) begin
+        from_word[group] <= word_marker[WORD_PUSH_STAGE-1];
+        from_zero[group] <= drain_zero[DRAIN_PUSH_STAGE-1];
+        from_group_b[group] <= drain_group_b[DRAIN_PUSH_STAGE-1];
+      end else begin
+        from_word[group] <= from_word[(group + 1) % GROUPS];
+        from_zero[group] <= from_zero[(group + 1) % GROUPS];
+        from_group_b[group] <= from_group_b[(group + 1) % GROUPS];
+      end
+    end
+  end
+
+  logic [257:0] word_beat;
+  logic [257:0] zero_beat;
+  logic [257:0] drain_beat [2];
+
+  assign word_beat = {1'b0, word_last[WORD_PUSH_STAGE], element_sum, row_sum};
+  assign zero_beat = {1'b1, drain_last[DRAIN_PUSH_STAGE], 256'd0};
+  assign drain_beat[0] = {1'b1, drain_last[DRAIN_PUSH_STAGE], drain_word_a};
+  assign drain_beat[1] = {1'b1, drain_last[DRAIN_PUSH_STAGE], drain_word_b};
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_stage
+    localparam int LOW = 64 * group;
+    localparam int WIDTH = group == GROUPS - 1 ? 258 - LOW : 64;
+
+    logic [WIDTH-1:0] part;
+
+    always_ff @(posedge stage_clk) begin
+      if (from_word[group]) begin
+        part <= word_beat[LOW +: WIDTH];
+      end else if (from_zero[group]) begin
+        part <= zero_beat[LOW +: WIDTH];
+      end else begin
+        part <= drain_beat[from_group_b[group]][LOW +: WIDTH];
+      end
+    end
+
+    assign staged_beat[LOW +: WIDTH] = part;
+  end
+
+  assign push = pushing && !aborting;
 
   // Queue
   // The output register holds the beat on offer and the ring holds the
@@ -198,7 +268,7 @@ module fce_grad_out
   logic         push_soon;
   logic [257:0] entry [RING];
 
-  assign push_soon = word_marker[WORD_PUSH_STAGE-1] || drain_marker[DRAIN_PUSH_STAGE-1];
+  assign push_soon = staging;
 
   for (genvar index = 0; index < RING; index++) begin : g_entry
     logic         entry_enable;
@@ -217,7 +287,7 @@ module fce_grad_out
     );
 
     always_ff @(posedge entry_clk) begin
-      place <= push_beat;
+      place <= staged_beat;
     end
 
     assign entry[index] = place;
@@ -250,8 +320,6 @@ module fce_grad_out
   // pointer and the ring count, so that its selects stay beside it along the
   // output strip. The copies change alike, and group 0's count also serves
   // the control above.
-  localparam int GROUPS = 4;
-
   logic [GROUPS-1:0] group_empty;
 
   assign ring_empty = group_empty[0];
@@ -280,7 +348,7 @@ module fce_grad_out
 
     always_ff @(posedge output_clk) begin
       if (group_empty[group]) begin
-        part <= push_beat[LOW +: WIDTH];
+        part <= staged_beat[LOW +: WIDTH];
       end else begin
         part <= entry[read_pointer][LOW +: WIDTH];
       end
@@ -293,6 +361,6 @@ module fce_grad_out
   assign grad_tlast = output_beat[256];
   assign grad_tuser = output_beat[257];
 
-  assign busy = grad_tvalid || !ring_empty || word_marker != '0 || drain_marker != '0;
+  assign busy = grad_tvalid || !ring_empty || pushing || staging || word_marker != '0 || drain_marker != '0;
 
 endmodule

@@ -171,18 +171,20 @@ module fce_lane_group
     end
   end
 
-  // Feedback select, one register per lane, so each drives only its own
-  // lane's operand selects. Between loads a replica takes its neighbour's
-  // value (the same value) instead of holding its own, because synthesis
-  // merges registers whose inputs are identical.
-  logic            feedback_next;
-  logic [HALF-1:0] use_feedback;
+  // Feedback select, one register per byte of each lane, so each drives only
+  // 8 operand selects. Between loads a replica takes its neighbour's value
+  // (the same value) instead of holding its own, because synthesis merges
+  // registers whose inputs are identical.
+  localparam int SELECTS = 4 * HALF;
+
+  logic               feedback_next;
+  logic [SELECTS-1:0] use_feedback;
 
   assign feedback_next = tag[6].kind == OP_DWEIGHT && !tag[6].first_term;
 
   always_ff @(posedge region_clk) begin
-    for (int lane = 0; lane < HALF; lane++) begin
-      use_feedback[lane] <= take_products ? feedback_next : use_feedback[(lane + 1) % HALF];
+    for (int index = 0; index < SELECTS; index++) begin
+      use_feedback[index] <= take_products ? feedback_next : use_feedback[(index + 1) % SELECTS];
     end
   end
 
@@ -192,11 +194,18 @@ module fce_lane_group
   logic [CHUNK-1:0] capture [STEPS-1];
 
   for (genvar lane = 0; lane < HALF; lane++) begin : g_lane
+    logic [31:0] addend;
+
+    for (genvar part = 0; part < 4; part++) begin : g_byte
+      assign addend[8 * part +: 8] = use_feedback[4 * lane + part] ? feedback[32 * lane + 8 * part +: 8]
+                                                                    : old_word[32 * lane + 8 * part +: 8];
+    end
+
     fce_fp32_add u_add (
       .clk_mid (lane_clk),
       .clk_out (lane_clk),
       .a       (carry[32 * lane +: 32]),
-      .b       (use_feedback[lane] ? feedback[32 * lane +: 32] : old_word[32 * lane +: 32]),
+      .b       (addend),
       .sum     (lane_sum[32 * lane +: 32])
     );
   end

@@ -126,9 +126,10 @@ module fce_loss_out (
     .gated_clk   (ring_clk)
   );
 
+  // A word that arrives during an abort is written but never counted.
   always_ff @(posedge ring_clk) begin
     for (int index = 0; index < RING; index++) begin
-      if (push && write_pointer == 3'(index)) begin
+      if (stats_loss_valid && write_pointer == 3'(index)) begin
         entry[index] <= stats_loss_word;
       end
     end

@@ -53,8 +53,8 @@ module fce_seq
   localparam logic [3:0] DWEIGHT_STEP_LAST = 4'(DWEIGHT_STEPS - 1);
   localparam logic [2:0] CREDITS = 3'(GRAD_QUEUE_DEPTH);
 
-  // A dWeight beat enters the queue DWEIGHT_STEPS + 19 edges after its word
-  // starts and a drain beat 7 edges after its issue, so we hold the drain
+  // A dWeight beat enters the queue DWEIGHT_STEPS + 20 edges after its word
+  // starts and a drain beat 8 edges after its issue, so we hold the drain
   // back this long to keep the beats in order.
   localparam logic [6:0] DRAIN_GAP = 7'd12;
 
@@ -140,12 +140,14 @@ module fce_seq
   // The stall bits trail the buffers' full flags by a cycle, so a row's last
   // word is written at least two cycles before its first read. Rows are many
   // cycles apart, so the next row number is formed a cycle ahead, which keeps
-  // its 20-bit carry off the state decode.
+  // its 20-bit carry off the state decode. The loss queue only drains while
+  // we wait for it to empty, so its flag may trail by a cycle too.
   logic [1:0]  stall;
   logic [3:0]  pair_ready;
   logic [31:0] slot_target;
   logic        target_hit;
   logic [19:0] row_after;
+  logic        loss_drained;
 
   always_ff @(posedge core_clk) begin
     stall <= ~weight_full;
@@ -156,6 +158,7 @@ module fce_seq
     target_hit <= slot_target == {12'd0, row};
     row_is_last <= row == row_final;
     row_after <= row + 20'd1;
+    loss_drained <= loss_empty;
   end
 
   // Next position and the operation to issue
@@ -370,7 +373,7 @@ module fce_seq
       FINISH_WAIT: begin
         if (wait_count != 7'd0) begin
           wait_count_next = wait_count - 7'd1;
-        end else if (loss_empty) begin
+        end else if (loss_drained) begin
           finish_next = 1'b1;
           wait_count_next = 7'd3;
           state_next = FINISH;
@@ -423,7 +426,7 @@ module fce_seq
       end
 
       DONE: begin
-        if (credits == CREDITS && loss_empty && !units_busy) begin
+        if (credits == CREDITS && loss_drained && !units_busy) begin
           done_next = 1'b1;
           state_next = IDLE;
         end
@@ -558,13 +561,17 @@ module fce_seq
   assign grad_active_next = state_next == ABORT
                          || (pass2_next && (state_next == ROW_WAIT || state_next == LOGIT || state_next == DHIDDEN));
 
+  // The abort flag reaches the far side of the block, so it is formed from
+  // the state directly rather than through state_next. It equals
+  // state_next == ABORT.
   always_ff @(posedge core_clk) begin
     if (reset) begin
       core_quiet <= 1'b0;
       aborting <= 1'b0;
     end else begin
       core_quiet <= state_next == IDLE && !units_busy;
-      aborting <= state_next == ABORT;
+      aborting <= (tile_abort && state != IDLE)
+               || (state == ABORT && (units_busy || stats_finish_busy || wait_count != 7'd0));
     end
   end
 

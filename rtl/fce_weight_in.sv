@@ -161,12 +161,12 @@ module fce_weight_in (
   end
 
   // Write path
+  // The data register takes a beat exactly while weight_tready is high, so
+  // the ready register serves as its gate's enable.
   logic data_enable;
   logic data_clk;
 
-  always_ff @(posedge core_clk) begin
-    data_enable <= (ready_next && !port_reset) || reset;
-  end
+  assign data_enable = weight_tready || reset;
 
   fce_clock_gate u_data_gate (
     .clk         (core_clk),

@@ -426,6 +426,14 @@ module issime_fce
   logic [63:0] stats_loss_word;
   logic [31:0] lse [8];
 
+  // The statistics unit reads the active tokens only in the finishing step,
+  // long after the targets, so it takes its own copy a cycle later, beside it.
+  logic [7:0] stats_active;
+
+  always_ff @(posedge core_clk) begin
+    stats_active <= active;
+  end
+
   fce_stats u_stats (
     .clk           (stats_clk),
     .rst           (core_reset),
@@ -435,7 +443,7 @@ module issime_fce
     .in_first_row  (logit_first_row),
     .in_target_row (logit_target_row),
     .finish        (stats_finish),
-    .active        (active),
+    .active        (stats_active),
     .finish_busy   (stats_finish_busy),
     .loss_valid    (stats_loss_valid),
     .loss_word     (stats_loss_word),
