@@ -35,13 +35,16 @@ COMMON := flow/common.tcl
 # Run-time copies of the SS Liberty, LVT first
 VT_FLAVOURS := LVT RVT SLVT
 LIB_DIR := $(BUILD_DIR)/lib
-CELL_LIBS := $(foreach vt,$(VT_FLAVOURS), \
-  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-export CELL_LIBS
+lib_files = $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+CELL_LIBS := $(call lib_files,SS)
+FAST_CELL_LIBS := $(call lib_files,FF)
+TYPICAL_CELL_LIBS := $(call lib_files,TT)
+export CELL_LIBS FAST_CELL_LIBS TYPICAL_CELL_LIBS
 
 $(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
@@ -61,7 +64,7 @@ endef
 define run_openroad
 	@echo "== $(1)"
 	@start=$$(date +%s); \
-	$(OPENROAD) -no_splash -no_init -exit -threads $(THREADS) flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 \
+	THREADS=$(or $(2),$(THREADS)) $(OPENROAD) -no_splash -no_init -exit -threads $(or $(2),$(THREADS)) flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/logs/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/reports/$(1).runtime
 endef
@@ -131,11 +134,70 @@ $(BUILD_DIR)/place_repair.inputs: $(BUILD_DIR)/place.odb FORCE
 $(BUILD_DIR)/place_repair.odb: $(BUILD_DIR)/place_repair.inputs
 	$(call run_openroad,place_repair)
 
+$(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place_repair.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/place_repair.odb flow/cts.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs | $(FAST_CELL_LIBS)
+	$(call run_openroad,cts)
+
+$(BUILD_DIR)/sram_clocks.inputs: $(BUILD_DIR)/cts.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/cts.odb flow/sram_clocks.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+
+$(BUILD_DIR)/sram_clocks.odb: $(BUILD_DIR)/sram_clocks.inputs
+	$(call run_openroad,sram_clocks)
+
+$(BUILD_DIR)/cts_repair.inputs: $(BUILD_DIR)/sram_clocks.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/sram_clocks.odb flow/cts_repair.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+
+$(BUILD_DIR)/cts_repair.odb: $(BUILD_DIR)/cts_repair.inputs | $(FAST_CELL_LIBS)
+	$(call run_openroad,cts_repair)
+
+$(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/cts_repair.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/cts_repair.odb flow/grt.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+
+$(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.inputs | $(FAST_CELL_LIBS)
+	$(call run_openroad,grt)
+
+# Detailed routing takes most of the run, so it gets more threads of its own.
+DRT_THREADS ?= 12
+
+$(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/grt.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/grt.odb flow/drt.tcl $(COMMON) $(FUNC_SDC),THREADS=$(DRT_THREADS))
+
+$(BUILD_DIR)/drt.odb: $(BUILD_DIR)/drt.inputs | $(FAST_CELL_LIBS)
+	$(call run_openroad,drt,$(DRT_THREADS))
+
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/drt.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/drt.odb flow/final.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs | $(FAST_CELL_LIBS)
+	$(call run_openroad,final)
+
+# GDS: the DEF with the kit's cell layouts. The SRAMs have no layout, and
+# KLayout finds the LEFs from the DEF's folder.
+KLAYOUT ?= klayout
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(CELL_LEFS) --reference-dir $(BUILD_DIR)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(BUILD_DIR)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$(BUILD_DIR)/final.tmp.gds -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/logs/gds.log; exit 1; }
+	mv $(BUILD_DIR)/final.tmp.gds $@
+
 $(BUILD_DIR)/reports/place.png: $(BUILD_DIR)/place.odb flow/place_image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -no_init flow/place_image.tcl > $(BUILD_DIR)/logs/place_image.log 2>&1
 	@test -s $@ || { tail -n 20 $(BUILD_DIR)/logs/place_image.log; exit 1; }
 
-.PHONY: synth floorplan tapcell pdn scan global_place stitch place place_repair check-floorplan ci-flow clean
+.PHONY: synth floorplan tapcell pdn scan global_place stitch place place_repair cts sram_clocks cts_repair grt drt final gds check-floorplan ci-flow clean
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 tapcell: $(BUILD_DIR)/tapcell.odb
@@ -145,6 +207,13 @@ global_place: $(BUILD_DIR)/global_place.odb
 stitch: $(BUILD_DIR)/stitch.odb
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/reports/place.png
 place_repair: $(BUILD_DIR)/place_repair.odb
+cts: $(BUILD_DIR)/cts.odb
+sram_clocks: $(BUILD_DIR)/sram_clocks.odb
+cts_repair: $(BUILD_DIR)/cts_repair.odb
+grt: $(BUILD_DIR)/grt.odb
+drt: $(BUILD_DIR)/drt.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 
 # Floorplan and scan check of a placed database
 CHECK_DB ?= $(BUILD_DIR)/place.odb
@@ -180,3 +249,28 @@ ci: test-model
 	function_status=0; wait $$function || function_status=$$?; \
 	cat build/ci_function.log; \
 	test $$flow -eq 0 -a $$function_status -eq 0
+
+# Own checks on the final layout and netlist
+-include $(wildcard mk/*.mk)
+
+# Full sign-off from a clean checkout: the flow to GDS, the sign-off command
+# and the project's own checks. Every step runs, and any that does not pass
+# fails the target at the end. Only SIGNOFF PASS counts as signed off.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+OWN_CHECKS := check-utilization check-vt check-port-clocks check-scan check-reset-x check-power
+
+.PHONY: signoff signoff-run
+signoff-run: $(BUILD_DIR)/final.gds
+	@mkdir -p build
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log
+	@tail -n 1 build/signoff.log | grep -q '^SIGNOFF PASS'
+
+signoff: $(BUILD_DIR)/final.gds
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff-run"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: not passed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"

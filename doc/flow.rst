@@ -6,8 +6,10 @@ and OpenROAD Tcl for the physical stages, one script per stage, driven by
 the top-level Makefile. Every stage reads the checkpoint of the stage before
 it and writes its own under ``build/issime_fce``. The ASAP7 views are read
 where the OpenROAD flow scripts install them (``$FLOW_HOME/platforms/asap7``),
-and only the slow-corner Liberty is copied, unzipped, into
-``build/issime_fce/lib``.
+and the Liberty files of the three corners are copied, unzipped, into
+``build/issime_fce/lib``. Stages up to placement time setup at SS. From the
+clock tree on, each stage loads SS and FF, and repairs setup at SS and hold
+at both.
 
 Running
 -------
@@ -18,11 +20,17 @@ Running
    make floorplan          # outline, macros, pins
    make place              # every stage up to the placed database
    make place_repair       # setup repair on the placed database
+   make cts_repair         # clock tree, SRAM clocks and repair at SS and FF
+   make grt                # global route and repair
+   make final              # detailed route, fill, netlist, DEF and SPEF
+   make gds                # GDS with the kit's cell layouts
+   make signoff            # everything to GDS, then the sign-off and own checks
    make check-floorplan    # floorplan and scan check of place.odb
    make ci-flow            # synthesis to stitched chains, then the check
 
 ``FLOW_HOME`` must point at the OpenROAD flow scripts. ``THREADS`` (default 8)
 sets the thread count of every OpenROAD stage, so that runs repeat exactly.
+Detailed routing uses ``DRT_THREADS`` (default 12).
 ``PLACE_DENSITY`` (default 0.62) is the target density of global placement.
 The RTL file list comes from the ``files`` entry of ``design.json``.
 
@@ -77,6 +85,34 @@ Stages
      - ``flow/place_repair.tcl``
      - ``place_repair.odb``
      - ``place_repair_timing.txt``
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - ``cts.odb``
+     - ``cts_timing.txt``
+   * - ``sram_clocks``
+     - ``flow/sram_clocks.tcl``
+     - ``sram_clocks.odb``
+     - ``sram_clocks.txt``
+   * - ``cts_repair``
+     - ``flow/cts_repair.tcl``
+     - ``cts_repair.odb``
+     - ``cts_repair_timing.txt``
+   * - ``grt``
+     - ``flow/grt.tcl``
+     - ``grt.odb``
+     - ``grt_timing.txt``, ``grt_congestion.rpt``
+   * - ``drt``
+     - ``flow/drt.tcl``
+     - ``drt.odb``
+     - ``drt_drc.rpt``, ``drt_antennas.txt``
+   * - ``final``
+     - ``flow/final.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
+     - ``final_timing.txt``
+   * - ``gds``
+     - ``Makefile``
+     - ``final.gds``
+     - ``logs/gds.log``
 
 Logs are in ``build/issime_fce/logs`` and reports in
 ``build/issime_fce/reports``, with the run time of each stage in
@@ -118,6 +154,39 @@ capacitance and long wires with a 10% margin, and legalizes. Both modes hold
 they are buffered and repaired with the case analysis lifted. The stage
 reports setup at SS in functional mode, with the derates and uncertainty of
 the constraints and ideal clocks.
+
+The clock tree is built from the ``core_clk`` and ``fabric_clk`` ports
+with LVT buffers, through the three levels of clock gates. Clock wires are
+estimated on M5 (19 ohm/um), where the tree is routed, rather than with the
+platform's 51 ohm/um. The tree builder would put the SRAMs on a tree of their
+own, clocked well ahead of the registers, so their clock pins are taken off
+before it runs. The ``sram_clocks`` stage then gives each SRAM its own copy of
+its region clock gate, with the same enable, beside its clock pin. The copy
+is fed from the ungated tree by a buffer at a tap, which drives the long wire
+to the pin. The tap is chosen by trial, so that the macro is clocked about
+50 ps ahead of the registers that drive its inputs (specification, section
+Power plan). ``sram_clocks.txt`` lists each macro's arrival against those
+registers at SS.
+
+The constraints are read again once the tree is built, so that the port
+budgets count from its mean arrival. ``cts_repair`` then repairs setup at SS
+and hold at SS and FF with a 5 ps margin, and counts the cells it added on
+the way to the SRAM inputs. Global routing uses the platform's 0.25 layer
+adjustment on M2 to M7, and is followed by slew, capacitance, setup and hold
+repair on its parasitics, with the moved cells routed again. Detailed routing
+uses M2 to M7. ASAP7's technology LEF has no antenna rules, so the antenna
+check is a record only. The final stage adds fillers (no decaps, since their
+M1 could break spacing to wires that are already routed), writes the
+database, the DEF and the netlist, and then extracts parasitics with the
+platform's rules. ASAP7 has one set of rules, so one SPEF serves every
+corner. The GDS is streamed by KLayout from the DEF with the platform's layer
+map and the three cell libraries' layouts. The SRAMs have no layout, so
+their cells stay empty.
+
+``make signoff`` runs every stage to the GDS, then ``signoff run`` on the
+whole configuration and the project's own checks (listed under Sign-off in
+the README). Every step runs, and the target fails if any of them fails, or if
+the sign-off verdict is not SIGNOFF PASS.
 
 Checks
 ------

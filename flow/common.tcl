@@ -14,13 +14,21 @@ foreach flavour {L R SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_256x256.lef
 
-# The cell libraries go first, so that the session's units are ps and fF.
-source $platform/liberty_suppressions.tcl
-foreach lib $::env(CELL_LIBS) {
-  read_liberty $lib
+# Setup is timed at SS. The stages from the clock tree on load FF as well,
+# for hold. The cell libraries go first, so that the session's units are ps
+# and fF. The macros have one view, which both corners share.
+if {![info exists ::corners]} {
+  set ::corners {slow}
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
+define_corners {*}$::corners
+source $platform/liberty_suppressions.tcl
+foreach corner $::corners {
+  foreach lib $::env([dict get {slow CELL_LIBS fast FAST_CELL_LIBS typical TYPICAL_CELL_LIBS} $corner]) {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x256.lib
+}
 
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -29,6 +37,9 @@ set max_signal_layer M7
 proc apply_settings {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*}
   source $::platform/setRC.tcl
+  # The tree is routed on M4 and M5 mostly, where a wire has 19 ohm/um
+  # against the platform's estimate of 51.
+  set_wire_rc -clock -layer M5
 }
 
 # The router's layer range needs the tracks of a floorplan.

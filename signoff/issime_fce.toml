@@ -30,3 +30,32 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after placement"
+
+# AHB-Lite: HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE,
+# BUSY), and every transfer is a single register access.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, which a register slave treats alike"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.acknowledge", "u_cdc.lost", "u_cdc.idle"]
+reason = "four-phase start handshake: each level enters a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each synchronized in its own domain for assertion and release"
+
+[[crossing]]
+scheme = "qualified"
+from = ["token_mask", "loss_scale", "ignore_index", "hidden_size", "u_cdc.vocab_count"]
+reason = "configuration held in the fabric domain while the block is idle; the core samples it only after the synchronized request has been high for 4 cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_frame_error"]
+reason = "the frame error is held in the core domain through the handshake; the fabric samples it on the synchronized acknowledge"

@@ -1,0 +1,44 @@
+# Global route, then repair on its parasitics at SS and FF
+set ::corners {slow fast}
+set ::clock_tree_built 1
+source flow/common.tcl
+load_checkpoint cts_repair
+
+set congestion [report_file grt_congestion.rpt]
+set_global_routing_layer_adjustment M2-$max_signal_layer 0.25
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose
+
+estimate_parasitics -global_routing
+set timing [report_file grt_timing.txt]
+report_worst_slack -max > $timing
+report_worst_slack -min >> $timing
+report_tns >> $timing
+
+# Slew and capacitance, then setup and hold. Each round moves cells, so
+# their nets are routed again.
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap -max_utilization 75
+repair_timing -hold -hold_margin 5 -max_utilization 78 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max >> $timing
+report_worst_slack -min >> $timing
+report_tns >> $timing
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $timing
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1 >> $timing
+report_checks -path_delay max -group_path_count 30 -sort_by_slack -format end >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+puts [exec cat $timing | head -n 6]
+
+connect_supplies
+save_checkpoint grt

@@ -1,0 +1,177 @@
+# SRAM clocks from their own gates, about 50 ps early
+set ::corners {slow}
+set ::clock_tree_built 1
+source flow/common.tcl
+load_checkpoint cts
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+
+# Tree nets below a root, through buffers and inverter pairs alike
+proc tree_nets {root} {
+  set found {}
+  set pending [list [[ord::get_db_block] findNet $root]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      if {[string match sram_clock_* [$inst getName]]} continue
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Late arrival at SS
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc distance {x1 y1 x2 y2} {
+  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($::dbu)}]
+}
+
+# Every SRAM's clock comes from a region clock gate, and the tree below that
+# gate already reaches the macros later than the registers that drive them.
+# Each SRAM therefore gets its own copy of its gate, with the same enable,
+# placed beside its clock pin and fed from the ungated tree through a buffer
+# at a tap, which drives the long wire (up to 190 um, about 150 ps on M5).
+# The tap is chosen by trial among the tree pins whose estimate lies nearest
+# the target, about 50 ps ahead of the registers that drive the macro.
+set macro_offset 50.0
+set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set trials 5
+
+proc driver_mean {macro} {
+  set arrivals {}
+  foreach start [get_fanin -to [get_pins $macro/* -filter "direction == input"] -startpoints_only -flat] {
+    set name [get_full_name $start]
+    set slash [string last / $name]
+    if {$slash < 0} continue
+    set register_clock [get_pins -quiet [string range $name 0 $slash]CLK]
+    if {[llength $register_clock]} {
+      set arrival [get_property $register_clock arrival_max_rise]
+      if {[string is double -strict $arrival]} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    error "$macro: no register drives its inputs"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+# Tree pins by how near their rough estimate lies to the target
+proc tap_candidates {macro root target count} {
+  set block [ord::get_db_block]
+  lassign [[[$block findInst $macro] findITerm clk] getAvgXY] found x y
+  set candidates {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match sram_clock_* [[$iterm getInst] getName]]} continue
+      lassign [$iterm getAvgXY] found tap_x tap_y
+      set length [distance $tap_x $tap_y $x $y]
+      set estimate [expr {[pin_arrival [iterm_name $iterm]] + 80.0 + 0.4 * $length}]
+      lappend candidates [list [expr {abs($estimate - $target)}] $net $tap_x $tap_y]
+    }
+  }
+  if {![llength $candidates]} {
+    error "$macro: $root has no tree pin"
+  }
+  return [lrange [lsort -real -index 0 $candidates] 0 [expr {$count - 1}]]
+}
+
+proc place_at {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set macros {}
+set index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro [$inst getName]
+  set root [[odb::dbStringProperty_find $inst fce_clock_root] getValue]
+  set gate [[[$block findNet $root] getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "$macro: $root is not driven by a clock gate"
+  }
+  set tree_root [[[$gate findITerm CLK] getNet] getName]
+  while {[set driver [[$block findNet $tree_root] getFirstOutput]] ne "NULL"
+         && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set tree_root [[[[$driver getInst] findITerm A] getNet] getName]
+  }
+  set target [expr {[driver_mean $macro] - $macro_offset}]
+
+  set tap_buffer [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
+  set macro_gate [odb::dbInst_create $block $gate_master sram_clock_gate_$index]
+  set long_net [odb::dbNet_create $block sram_clock_long_$index]
+  set pin_net [odb::dbNet_create $block sram_clock_$index]
+  $long_net setSigType CLOCK
+  $pin_net setSigType CLOCK
+  [$tap_buffer findITerm Y] connect $long_net
+  [$macro_gate findITerm CLK] connect $long_net
+  [$macro_gate findITerm ENA] connect [[$gate findITerm ENA] getNet]
+  [$macro_gate findITerm SE] connect [[$gate findITerm SE] getNet]
+  [$macro_gate findITerm GCLK] connect $pin_net
+  [$inst findITerm clk] connect $pin_net
+
+  # The gate stands just outside the macro's pin edge.
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  set box [$inst getBBox]
+  set outside [expr {$x - [$box xMin] < [$box xMax] - $x ? $x - 4 * $dbu : $x + 2 * $dbu}]
+  place_at $macro_gate $outside $y
+
+  set best {}
+  foreach candidate [tap_candidates $macro $tree_root $target $trials] {
+    lassign $candidate rough net tap_x tap_y
+    [$tap_buffer findITerm A] connect $net
+    place_at $tap_buffer $tap_x $tap_y
+    estimate_parasitics -placement
+    set arrival [pin_arrival $macro/clk]
+    puts [format "%s: tap %s, %.1f ps against %.1f" $macro [$net getName] $arrival $target]
+    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+      set best [list $arrival $net $tap_x $tap_y]
+    }
+    [$tap_buffer findITerm A] disconnect
+  }
+  lassign $best arrival net tap_x tap_y
+  [$tap_buffer findITerm A] connect $net
+  place_at $tap_buffer $tap_x $tap_y
+  dict set macros $macro [list $root $target $tap_buffer $macro_gate]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+set report [report_file sram_clocks.txt]
+set out [open $report w]
+puts $out [format "%-24s %-36s %9s %9s %9s %9s" macro tap drivers arrival early wire]
+dict for {macro values} $macros {
+  lassign $values root target tap_buffer macro_gate
+  set arrival [pin_arrival $macro/clk]
+  set tap [[[$tap_buffer findITerm A] getNet] getName]
+  lassign [[$macro_gate findITerm CLK] getAvgXY] found x y
+  lassign [[$tap_buffer findITerm Y] getAvgXY] found buffer_x buffer_y
+  puts $out [format "%-24s %-36s %9.1f %9.1f %9.1f %9.1f" $macro $tap [expr {$target + $macro_offset}] \
+    $arrival [expr {$target + $macro_offset - $arrival}] [distance $x $y $buffer_x $buffer_y]]
+}
+close $out
+puts [exec cat $report]
+
+connect_supplies
+save_checkpoint sram_clocks
