@@ -167,6 +167,18 @@ $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/grt.odb FORCE
 $(BUILD_DIR)/drt.odb: $(BUILD_DIR)/drt.inputs | $(FAST_CELL_LIBS)
 	$(call run_openroad,drt,$(DRT_THREADS))
 
+# Extraction runs in a session of its own, since it drops the router's
+# patches from the database it reads.
+$(BUILD_DIR)/drt.spef: $(BUILD_DIR)/drt.odb flow/extract.tcl
+	EXTRACT_STAGE=drt $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS) flow/extract.tcl \
+	  > $(BUILD_DIR)/logs/extract_drt.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/extract_drt.log; exit 1; }
+
+$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt.spef FORCE
+	$(call record_inputs,$(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt.spef flow/eco.tcl $(COMMON) $(FUNC_SDC),THREADS=$(DRT_THREADS))
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs | $(FAST_CELL_LIBS)
+	$(call run_openroad,eco,$(DRT_THREADS))
+
 $(BUILD_DIR)/final.inputs: $(BUILD_DIR)/drt.odb FORCE
 	$(call record_inputs,$(BUILD_DIR)/drt.odb flow/final.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
 
@@ -197,7 +209,11 @@ $(BUILD_DIR)/reports/place.png: $(BUILD_DIR)/place.odb flow/place_image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -no_init flow/place_image.tcl > $(BUILD_DIR)/logs/place_image.log 2>&1
 	@test -s $@ || { tail -n 20 $(BUILD_DIR)/logs/place_image.log; exit 1; }
 
-.PHONY: synth floorplan tapcell pdn scan global_place stitch place place_repair cts sram_clocks cts_repair grt drt final gds check-floorplan ci-flow clean
+$(BUILD_DIR)/reports/route.png: $(BUILD_DIR)/final.odb flow/route_image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -no_init flow/route_image.tcl > $(BUILD_DIR)/logs/route_image.log 2>&1
+	@test -s $@ || { tail -n 20 $(BUILD_DIR)/logs/route_image.log; exit 1; }
+
+.PHONY: synth floorplan tapcell pdn scan global_place stitch place place_repair cts sram_clocks cts_repair grt drt eco final gds check-floorplan ci-flow clean
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 tapcell: $(BUILD_DIR)/tapcell.odb
@@ -212,7 +228,8 @@ sram_clocks: $(BUILD_DIR)/sram_clocks.odb
 cts_repair: $(BUILD_DIR)/cts_repair.odb
 grt: $(BUILD_DIR)/grt.odb
 drt: $(BUILD_DIR)/drt.odb
-final: $(BUILD_DIR)/final.odb
+eco: $(BUILD_DIR)/eco.odb
+final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/reports/route.png
 gds: $(BUILD_DIR)/final.gds
 
 # Floorplan and scan check of a placed database

@@ -14,7 +14,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 repair_timing -setup -skip_pin_swap -max_utilization 72
+
+# The functional constraints hold scan_en at 0, which leaves the shift paths
+# into SI out of hold repair. With the case analysis lifted, the shift paths
+# are repaired for hold at 1 GHz along with the functional ones. Later stages
+# repair functional hold only, because each buffer there costs a reroute.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_utilization 75 -max_buffer_percent 20
+read_constraints $func_sdc
 detailed_placement
 check_placement -verbose
 

@@ -1,4 +1,5 @@
-# Detailed route on the global routes, signal layers M2 to M7
+# Detailed route on the global routes, signal layers M2 to M7 as set for
+# every stage
 set ::corners {slow fast}
 set ::clock_tree_built 1
 source flow/common.tcl
@@ -8,8 +9,7 @@ if {![grt::have_routes]} {
   error "grt.odb holds no global routes"
 }
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer $max_signal_layer \
-  -output_drc [report_file drt_drc.rpt] -droute_end_iter 64 -verbose 1
+detailed_route -output_drc [report_file drt_drc.rpt] -droute_end_iter 64 -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so this is a record only.
 check_antennas -report_file [report_file drt_antennas.txt]

@@ -5,8 +5,12 @@ source flow/common.tcl
 load_checkpoint drt
 
 # Fill keeps the taps. Only plain fillers go in after routing, because a
-# decap's M1 could break spacing to the signal wires there.
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# decap's M1 could break spacing to the signal wires there. Each flavour
+# fills beside its own implant.
+set fill_cells {}
+foreach flavour {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 filler_placement $fill_cells
 check_placement -verbose
 connect_supplies
@@ -32,4 +36,4 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_cl
 report_checks -path_delay max -group_path_count 30 -sort_by_slack -format end >> $timing
 report_checks -path_delay min -group_path_count 30 -sort_by_slack -format end >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-puts [exec cat $timing | head -n 6]
+puts [exec head -n 6 $timing]

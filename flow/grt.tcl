@@ -15,8 +15,10 @@ report_worst_slack -max > $timing
 report_worst_slack -min >> $timing
 report_tns >> $timing
 
-# Slew and capacitance, then setup and hold. Each round moves cells, so
-# their nets are routed again.
+# Slew and capacitance, then setup. Each round moves cells, so their nets
+# are routed again. Hold repair under global-route parasitics reroutes every
+# net it touches and ran for over 20 minutes without an end, so the hold
+# misses that routing shows are left to the ECO on extracted parasitics.
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
@@ -24,7 +26,6 @@ global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -max_utilization 75
-repair_timing -hold -hold_margin 5 -max_utilization 78 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -38,7 +39,7 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_cl
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1 >> $timing
 report_checks -path_delay max -group_path_count 30 -sort_by_slack -format end >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-puts [exec cat $timing | head -n 6]
+puts [exec head -n 6 $timing]
 
 connect_supplies
 save_checkpoint grt
