@@ -183,6 +183,14 @@ corner. The GDS is streamed by KLayout from the DEF with the platform's layer
 map and the three cell libraries' layouts. The SRAMs have no layout, so
 their cells stay empty.
 
+``flow/eco.tcl`` is a timing ECO on the routed database: it reads the SPEF
+that ``flow/extract.tcl`` writes in a session of its own (extraction drops
+the router's patches from the database it runs on), repairs setup and hold,
+legalizes only new and resized cells, and routes again the nets on them. It
+is not yet part of the chain from ``drt`` to ``final``. ``drt`` also writes
+``drt_unchecked.odb`` right after routing, outside make's targets, so that a
+failing check at the end of the stage does not cost the routing.
+
 ``make signoff`` runs every stage to the GDS, then ``signoff run`` on the
 whole configuration and the project's own checks (listed under Sign-off in
 the README). Every step runs, and the target fails if any of them fails, or if

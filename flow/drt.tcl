@@ -11,10 +11,14 @@ if {![grt::have_routes]} {
 
 detailed_route -output_drc [report_file drt_drc.rpt] -droute_end_iter 64 -verbose 1
 
+# A copy before any check, outside make's targets, so that a failing check
+# below does not cost the two hours of routing.
+write_db $build/drt_unchecked.odb
+
 # ASAP7's technology LEF has no antenna rules, so this is a record only.
 check_antennas -report_file [report_file drt_antennas.txt]
 
-if {![ord::design_is_routed]} {
+if {![design_is_routed]} {
   error "nets are left unrouted"
 }
 

@@ -65,7 +65,7 @@ global_route -end_incremental -congestion_report_file [report_file eco_congestio
 if {[llength $changed]} {
   detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter 64 -verbose 1
 }
-if {![ord::design_is_routed]} {
+if {![design_is_routed]} {
   error "nets are left unrouted after the ECO"
 }
 

@@ -8,7 +8,8 @@ derates. Up to placement the clocks are ideal. Rows marked "repaired" are
 after the ``place_repair`` stage. r3 rows after the clock tree use propagated
 clocks, placement estimates after the tree and global-route parasitics at
 global route. Cells count standard cells with the 7,630 taps, and without
-fill. No run has yet finished detailed routing.
+fill. r3 routed without violations, but its stage stopped before saving the
+database, so no extracted figure exists yet.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +100,17 @@ fill. No run has yet finished detailed routing.
      - -74 ps
      - 0
      - not routed
+     - 100,091
+     - n/a
+     - n/a
+   * - r3
+     - 3f80f19
+     - detailed route, not saved
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 0 router violations
      - 100,091
      - n/a
      - n/a

@@ -94,18 +94,27 @@ nothing, because the SDFH Liberty times SI whatever SE holds.
 Detailed route
 --------------
 
-Detailed routing (M2 to M7, 12 threads) is the longest stage by far. The
-first pass over the die took about 55 minutes and left 32,756 violations;
-the second brought them to about 18,000 at 60% of the die after another
-25 minutes::
+Detailed routing (M2 to M7, 12 threads) is the longest stage by far. It
+converged to no violations in six passes and 2 h 05 min (20 h 48 min of
+CPU, 36 GB at its peak), with 780 mm of wire and 1,040,885 vias::
 
    [INFO DRT-0199]   Number of violations = 32756.
-   [INFO DRT-0195] Start 1st optimization iteration.
-       Completing 60% with 17948 violations.
+   [INFO DRT-0199]   Number of violations = 4610.
+   [INFO DRT-0199]   Number of violations = 3258.
+   [INFO DRT-0199]   Number of violations = 148.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO ANT-0001] Found 0 pin violations.
+   Error: drt.tcl, 19 invalid command name "ord::design_is_routed"
 
-At about 35 minutes a pass the router needs hours rather than the hour that
-was planned, so the fill, extraction, GDS and the whole sign-off run on this
-database come after it. Only global-route figures exist so far for timing.
+The stage then stopped at its last check, on a command name that does not
+exist (the command is ``design_is_routed``), before it saved its checkpoint,
+so the routed database was lost. The check is mended, and the stage now
+writes ``drt_unchecked.odb`` right after routing, outside make's targets, so
+that a failing check can no longer cost the routing. The fill, extraction,
+GDS and the whole sign-off run come after the stage has run again from
+``grt.odb``. Only global-route figures exist so far for timing.
 
 Not run yet
 -----------
@@ -118,12 +127,16 @@ development databases of this RTL, and the whole sign-off has not run.
 Next
 ----
 
-- Route faster: the pin-access passes and the first iteration dominate. The
-  violations should be read by layer and rule before the next attempt, and
-  the layer adjustments of global routing and the placement density judged
-  against them at global route.
+- Route faster: the first pass (55 minutes, 32,756 violations) dominates.
+  Its violations should be read by layer and rule before the next attempt,
+  and the layer adjustments of global routing and the placement density
+  judged against them at global route.
 - Hold on global-route parasitics is 74 ps short on SI pins between gated
   branches: either stitch the chains within a branch, or repair hold on
   estimated parasitics with a margin that covers the difference.
+- The comment in ``flow/cts_repair.tcl`` that says the case analysis on
+  ``scan_en`` keeps SI out of hold repair is wrong (the lift changed nothing),
+  and goes with the next change to that stage, so that the r3 checkpoints
+  stay valid for the stages after it until then.
 - The SRAM gate copies' enables are the worst setup path after the tree
   (-293 ps before repair): their enable registers should sit beside them.
