@@ -179,8 +179,13 @@ $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt.spef FORCE
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs | $(FAST_CELL_LIBS)
 	$(call run_openroad,eco,$(DRT_THREADS))
 
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/drt.odb FORCE
-	$(call record_inputs,$(BUILD_DIR)/drt.odb flow/final.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+# The final stage takes the ECO's database, or the router's with
+# ROUTED_STAGE=drt to see the routed design before the ECO.
+ROUTED_STAGE ?= eco
+export ROUTED_STAGE
+
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/$(ROUTED_STAGE).odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/$(ROUTED_STAGE).odb flow/final.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS) ROUTED_STAGE=$(ROUTED_STAGE))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs | $(FAST_CELL_LIBS)
 	$(call run_openroad,final)
@@ -205,6 +210,64 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/klayout.lyt
 	  || { tail -n 20 $(BUILD_DIR)/logs/gds.log; exit 1; }
 	mv $(BUILD_DIR)/final.tmp.gds $@
 
+# Hand-off views, gathered in one folder for the chip
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := ss tt ff
+VIEW_LIBS_ss := $(CELL_LIBS)
+VIEW_LIBS_tt := $(TYPICAL_CELL_LIBS)
+VIEW_LIBS_ff := $(FAST_CELL_LIBS)
+VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_COPIES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v .spef)
+VIEW_SDC := $(addprefix $(VIEWS_DIR)/$(DESIGN),_func.sdc _shift.sdc)
+VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBERTY) $(VIEW_COPIES) $(VIEW_SDC)
+
+# final.tcl writes these beside the database.
+$(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb ;
+
+$(BUILD_DIR)/abstract.inputs: $(BUILD_DIR)/final.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/final.odb flow/abstract.tcl $(COMMON),THREADS=$(THREADS))
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(BUILD_DIR)/abstract.inputs
+	@mkdir -p $(@D)
+	$(call run_openroad,abstract)
+
+# write_timing_model adds the delay of the clock port's driving cell to every
+# arc, so the models are written without set_driving_cell.
+$(BUILD_DIR)/func_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell ' $< > $@.tmp
+	@! grep -n set_driving_cell $@.tmp || { echo "$@: set_driving_cell left in"; exit 1; }
+	mv $@.tmp $@
+
+# With several corners loaded, write_timing_model gives the fast model the
+# slow clock-to-output, so every corner has a session of its own.
+VIEW_LIBERTY_INPUTS := $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/timing_model_$(corner).inputs)
+
+$(VIEW_LIBERTY_INPUTS): $(BUILD_DIR)/timing_model_%.inputs: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef \
+    $(BUILD_DIR)/func_model.sdc FORCE
+	$(call record_inputs,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(BUILD_DIR)/func_model.sdc \
+	  flow/timing_model.tcl $(COMMON),THREADS=$(THREADS) $(VIEW_LIBS_$*))
+
+$(VIEW_LIBERTY): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/timing_model_%.inputs \
+    | $(CELL_LIBS) $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS)
+	@mkdir -p $(@D)
+	@echo "== timing_model $*"
+	@start=$$(date +%s); \
+	VIEW_CORNER=$* $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS) flow/timing_model.tcl \
+	  > $(BUILD_DIR)/logs/timing_model_$*.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/timing_model_$*.log; exit 1; }; \
+	echo "timing_model $* $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/reports/timing_model_$*.runtime
+
+$(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN).%: $(BUILD_DIR)/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_SDC): $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEWS)
+	$(PYTHON) scripts/check_views.py --cell $(DESIGN) --lef $(VIEWS_DIR)/$(DESIGN).lef --liberty $(VIEW_LIBERTY)
+
 $(BUILD_DIR)/reports/place.png: $(BUILD_DIR)/place.odb flow/place_image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -no_init flow/place_image.tcl > $(BUILD_DIR)/logs/place_image.log 2>&1
 	@test -s $@ || { tail -n 20 $(BUILD_DIR)/logs/place_image.log; exit 1; }
@@ -213,7 +276,7 @@ $(BUILD_DIR)/reports/route.png: $(BUILD_DIR)/final.odb flow/route_image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -no_init flow/route_image.tcl > $(BUILD_DIR)/logs/route_image.log 2>&1
 	@test -s $@ || { tail -n 20 $(BUILD_DIR)/logs/route_image.log; exit 1; }
 
-.PHONY: synth floorplan tapcell pdn scan global_place stitch place place_repair cts sram_clocks cts_repair grt drt eco final gds check-floorplan ci-flow clean
+.PHONY: synth floorplan tapcell pdn scan global_place stitch place place_repair cts sram_clocks cts_repair grt drt eco final gds views check-floorplan ci-flow clean
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 tapcell: $(BUILD_DIR)/tapcell.odb

@@ -24,6 +24,7 @@ Running
    make grt                # global route and repair
    make final              # detailed route, fill, netlist, DEF and SPEF
    make gds                # GDS with the kit's cell layouts
+   make views              # LEF, Liberty per corner and the other hand-off views
    make signoff            # everything to GDS, then the sign-off and own checks
    make check-floorplan    # floorplan and scan check of place.odb
    make ci-flow            # synthesis to stitched chains, then the check
@@ -195,6 +196,70 @@ failing check at the end of the stage does not cost the routing.
 whole configuration and the project's own checks (listed under Sign-off in
 the README). Every step runs, and the target fails if any of them fails, or if
 the sign-off verdict is not SIGNOFF PASS.
+
+Hand-off views
+--------------
+
+``make views`` collects the views of the finished block for chip integration
+in ``build/issime_fce/views``. The GDS, netlist and SPEF are copies of the
+final stage's files, and the SDC files are copies of the two modes'
+constraints. The LEF and the three Liberty models are written from
+``final.odb`` in OpenROAD sessions of their own, each with its inputs hashed
+like a stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Source
+   * - ``issime_fce.gds``
+     - ``final.gds``
+   * - ``issime_fce.lef``
+     - ``flow/abstract.tcl``
+   * - ``issime_fce_ss.lib``, ``issime_fce_tt.lib``, ``issime_fce_ff.lib``
+     - ``flow/timing_model.tcl``
+   * - ``issime_fce.v``
+     - ``final.v``
+   * - ``issime_fce.spef``
+     - ``final.spef``
+   * - ``issime_fce_func.sdc``, ``issime_fce_shift.sdc``
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+
+The LEF is written by ``write_abstract_lef -bloat_occupied_layers``, which
+covers every layer the block uses with one obstruction over the whole
+outline. Each of these is then cut back to the L (two rectangles), so the
+notch stays free for the chip. The kit's technology LEF has no OVERLAP layer
+that could state the L by itself. The chip router sees M1 to M8 as full
+over the L and reaches the block only at its pins. The notch's obstructions on M9 and Pad are removed in the
+session before the LEF is written (the database is not saved), because
+nothing else of the block lies on those layers and the option would
+otherwise take M9 away from the chip over the whole block. Before the LEF is
+kept, the script checks that every port is a pin with the direction it has
+in the database, that the signal pins lie on M1 to M7 and the supply pins
+include their M8 straps, and that M1 to M8 are obstructed and nothing above.
+
+Each Liberty model is written by ``write_timing_model`` in a session that
+loads one corner only: SS, TT or FF of the cell libraries, and the SRAMs'
+single view. With several corners loaded, the fast model would take the
+slow corner's clock-to-output, which hides hold problems at the chip level.
+The sessions read ``final.spef`` (one extraction serves every corner) and a
+copy of ``constraints/func.sdc`` without ``set_driving_cell``
+(``func_model.sdc``), because ``write_timing_model`` counts the driving cell
+of the clock port into every arc. On the global-route database it added 57
+to 95 ps to each clock-to-output arc at SS. ``clock_tree_built`` is set,
+so the clocks are propagated, and the script stops if one is not. The models
+describe the functional mode with its derates. Outputs have clock-to-output
+tables over load, inputs have scalar setup and hold against their clock, and
+each clock pin carries the minimum and maximum insertion delay of its tree.
+The scan ports held by case analysis have no arcs.
+
+``make views`` ends with ``scripts/check_views.py``, which reads the LEF and
+the three models and fails unless every model has exactly the LEF's pins with
+the same directions, all three have the same timing arcs, and every
+clock-to-output and insertion delay is shorter at TT than at SS and shorter
+at FF than at TT. A fast model with the slow corner's clock-to-output fails
+the last rule. OpenSTA writes the supply ports as plain inputs,
+so for ``VDD`` and ``VSS`` the check asks only that they have no arcs.
 
 Checks
 ------

@@ -8,13 +8,42 @@ registers and stream framing are in the Issime-FCE interface specification.
 Views
 -----
 
-``make handoff`` builds the views from the routed database: GDS, LEF, Liberty
-for the SS, TT and FF corners, the Verilog netlist, SPEF and the SDC of both
-modes. Each Liberty view is written in an OpenROAD session of its own, with one
-corner loaded, because with several corners loaded the fast view takes the
-slow clock-to-output. The views are written from an SDC without
-``set_driving_cell``, since ``write_timing_model`` would otherwise count the
-clock port's driving cell into every arc.
+``make views`` writes the views of the routed block into
+``build/issime_fce/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``issime_fce.gds``
+     - Layout with the standard cells' layouts. The SRAM cells are empty.
+   * - ``issime_fce.lef``
+     - Abstract: outline, pins and obstructions
+   * - ``issime_fce_ss.lib``, ``issime_fce_tt.lib``, ``issime_fce_ff.lib``
+     - Timing model at the SS, TT and FF corners of the ASAP7 cells
+   * - ``issime_fce.v``
+     - Netlist
+   * - ``issime_fce.spef``
+     - Extracted parasitics, for every corner
+   * - ``issime_fce_func.sdc``, ``issime_fce_shift.sdc``
+     - Constraints of the functional and scan shift modes
+
+The LEF obstructs M1 to M8 over the L and leaves the notch and M9 free.
+Its SIZE is the full rectangle, and the kit has no OVERLAP layer, so the
+chip's placer must be told that the notch is free, for example with a
+placement blockage over the block that leaves the notch out. The timing models describe the functional mode and include
+the block's on-chip variation derates. Each was written with its own corner
+alone, so the FF model has the fast clock-to-output needed for hold at the
+chip level. The clock-to-output arcs count from the clock port and so include
+the block's clock tree, whose minimum and maximum insertion delays are given
+on each clock pin. ``scan_en``, ``scan_mode`` and ``scan_in`` have no arcs
+and ``ahb_htrans[0]`` is unread. ``VDD`` and ``VSS`` appear in the models as
+inputs without arcs. The SRAMs have a typical view only, so their part of
+each path is the same at every corner. The SDC files are the ones the block
+is signed off with. They take the port budgets from the mean clock arrival
+through the sign-off command's ``sdc.tcl``, which must be present where they
+are read.
 
 Outline and pins
 ----------------

@@ -2,7 +2,7 @@
 set ::corners {slow fast}
 set ::clock_tree_built 1
 source flow/common.tcl
-load_checkpoint drt
+load_checkpoint $::env(ROUTED_STAGE)
 
 # Fill keeps the taps. Only plain fillers go in after routing, because a
 # decap's M1 could break spacing to the signal wires there. Each flavour
@@ -25,6 +25,11 @@ write_verilog $build/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef.tmp
 file rename -force $build/final.spef.tmp $build/final.spef
+
+# Each corner reads the SPEF, or the fast corner keeps estimated wires.
+foreach corner $::corners {
+  read_spef -corner $corner $build/final.spef
+}
 
 set timing [report_file final_timing.txt]
 report_worst_slack -max > $timing
