@@ -429,9 +429,9 @@ on the synchronizer's output, one clock edge before the logic behind them
 enters reset on the reset register, and open again only after the reset
 register has released. A port therefore changes only on a clock edge of its own
 domain, and no port accepts a transfer while the logic behind it is in reset.
-Functional registers reset synchronously, so every clock-gate enable is forced
-on while its domain's reset register is asserted, and a reset must last at
-least 4 cycles of its clock. What a reset of one domain alone does is given in
+Functional registers reset synchronously, so every clock gate in front of
+registers with a reset is forced on while its domain's reset register is
+asserted, and a reset must last at least 4 cycles of its clock. What a reset of one domain alone does is given in
 the interface specification.
 
 The configuration crosses from the fabric domain to the core as held data. It
@@ -512,19 +512,37 @@ Power plan
 
 Clock gating has three levels.
 
-#. Block. One gate per region turns off the datapath when no tile is active.
-   Stream handshakes, the sequencer and the crossings stay on.
-#. Phase. Multipliers, tree, statistics, gradient, each lane group, the output
-   stage and each macro are enabled only in the phases and cycles that use
-   them.
-#. Operand. An inactive token's slot reads no memory and clocks no operand,
-   multiplier or lane register. A zero BF16 operand (exponent field zero) holds
-   that multiplier's operand register and forces a zero product.
+#. Region. Each region gate is on only while its region has work. The
+   dot-product region, which also clocks the weight and hidden buffers, runs
+   while the sequencer issues a read or an operation there, while a stream
+   beat is taken for one of its buffers, and until the last tag has left its
+   pipeline. A lane group with its dHidden buffers and the output stage run
+   while they have operations in flight. Stream handshakes, the sequencer's
+   position and the crossings stay on.
+#. Phase. Multipliers, tree, statistics, gradient and the output adder are
+   enabled only in the phases and cycles that use them. Within the rows, the
+   statistics and gradient units run only from the arrival of a logit until
+   its result is stored. The configuration copy in the crossing is clocked
+   only at its capture edge. The sequencer's tile constants and token order
+   are clocked only while the hidden vectors load, and its slot target and
+   row registers only at the first two steps of each logit slot.
+#. Operand. An inactive token's slot reads no memory, clocks no operand,
+   multiplier or lane register, and wakes neither the statistics nor the
+   gradient unit. A zero BF16 operand (exponent field zero) holds that
+   multiplier's operand register and forces a zero product. In a tile with no
+   active token in lane group B, the output stage leaves group B's sum
+   registers unclocked and its adder takes +0 in their place.
 
 Enables are computed one cycle early and registered beside their gate,
 because the clock tree puts each gate ahead of the registers that launch its
 enable. The enable registers run on the ungated clock of their region, so a
-reset reaches them at once and turns every gate on. The zero test sits on the memory-to-operand-register path, which then
+reset reaches them at once and turns every gate on. The configuration copy is
+the exception. Its capture condition depends on the request's next level,
+which is still inside the synchronizer, so its gate takes the condition from
+the handshake registers through a single AND. The copy has no reset, and its
+gate stays off during a reset.
+
+The zero test sits on the memory-to-operand-register path, which then
 holds only the read, the wire and a short exponent test. The multiplier
 starts from the register. The gating depths follow *An Information Aware
 Power Management Bus* (section 3.3, the slave module's clock gating at several

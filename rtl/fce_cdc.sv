@@ -20,6 +20,7 @@ module fce_cdc (
 
   input  logic        core_clk,
   input  logic        core_reset,
+  input  logic        scan_en,
   output logic        tile_start,
   output logic        tile_abort,
   output logic [10:0] cfg_hidden_size,
@@ -172,14 +173,28 @@ module fce_cdc (
   end
 
   // Configuration capture
-  always_ff @(posedge core_clk) begin
-    if (idle && request_sync && confirm == 3'd3) begin
-      captured_hidden_size <= hidden_size;
-      cfg_vocab_count <= vocab_count;
-      cfg_token_mask <= token_mask;
-      cfg_ignore_index <= ignore_index;
-      cfg_loss_scale <= loss_scale;
-    end
+  // The copy is clocked only at the capture edge. The capture condition
+  // cannot be registered a cycle early, because the request's next level is
+  // still inside the synchronizer, so the gate takes it straight from the
+  // handshake registers through a single AND.
+  logic capture;
+  logic capture_clk;
+
+  assign capture = idle && request_sync && confirm == 3'd3;
+
+  fce_clock_gate u_capture_gate (
+    .clk         (core_clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    captured_hidden_size <= hidden_size;
+    cfg_vocab_count <= vocab_count;
+    cfg_token_mask <= token_mask;
+    cfg_ignore_index <= ignore_index;
+    cfg_loss_scale <= loss_scale;
   end
 
   assign cfg_hidden_size = {captured_hidden_size, 6'd0};

@@ -23,12 +23,15 @@ module fce_dot
 
   output logic [31:0]  lane_product [8],
 
+  output logic         stats_valid_next,
+  output logic         grad_valid_next,
   output logic         stats_valid,
   output logic         grad_valid,
   output logic [2:0]   logit_token,
   output logic         logit_first_row,
   output logic         logit_target_row,
   output logic [31:0]  logit,
+  output logic         in_flight,
   output logic         busy
 );
 
@@ -347,16 +350,29 @@ module fce_dot
     .sum     (logit)
   );
 
+  // The next valids also wake the statistics and gradient gates.
+  assign stats_valid_next = logit_last[18] && !logit_pass2;
+  assign grad_valid_next = logit_last[18] && logit_pass2;
+
   always_ff @(posedge region_clk) begin
     if (reset) begin
       stats_valid <= 1'b0;
       grad_valid <= 1'b0;
     end else begin
-      stats_valid <= logit_last[18] && !logit_pass2;
-      grad_valid <= logit_last[18] && logit_pass2;
+      stats_valid <= stats_valid_next;
+      grad_valid <= grad_valid_next;
     end
   end
 
   assign busy = multiply_2 || multiply_3 || logit_live != '0 || logit_last != '0;
+
+  // The region clock runs while an operation or a read is at the issue
+  // registers or its tags are in the pipeline, so that every tag and valid
+  // is back at zero when it stops. The word flags of empty slots are then
+  // left as they were, which no result reads.
+  assign in_flight = (op.valid && op.kind != OP_DRAIN) || weight_read != 2'b00 || hidden_read != 4'b0000
+                  || weight_select != 2'b00 || hidden_select != 4'b0000 || a_from_grad || b_from_grad
+                  || multiply_2 || multiply_3 || lane_live != '0 || logit_live != '0 || logit_last != '0
+                  || stats_valid || grad_valid;
 
 endmodule

@@ -15,7 +15,8 @@ module fce_grad (
   input  logic [31:0] loss_scale,
   output logic [15:0] grad [8],
   output logic [7:0]  grad_ready,
-  input  logic        row_start
+  input  logic        row_start,
+  output logic        work_next
 );
 
   typedef enum logic [2:0] {
@@ -118,6 +119,9 @@ module fce_grad (
       endcase
     end
   end
+
+  // The unit needs the next edge from a logit's arrival to its gradient.
+  assign work_next = state == STATE_IDLE ? in_valid : !(state == STATE_SCALE && mul_done);
 
   always_ff @(posedge clk) begin
     case (state)

@@ -15,6 +15,7 @@ module fce_grad_out
   input  logic         port_reset,
   input  logic         scan_en,
   input  logic         aborting,
+  input  logic         group_b_active,
 
   input  op_t          op,
   input  logic [255:0] sum_word_a,
@@ -30,6 +31,7 @@ module fce_grad_out
   output logic         grad_tlast,
   output logic         grad_tuser,
   output logic         beat_taken,
+  output logic         in_flight,
   output logic         busy
 );
 
@@ -92,6 +94,23 @@ module fce_grad_out
   logic [31:0] group_a [9];
   logic [31:0] group_b [8];
 
+  // Group B's sums are all +0 in a tile without an active token in the
+  // group, so its registers are then left unclocked and the adder takes +0
+  // in their place.
+  logic group_b_enable;
+  logic group_b_clk;
+
+  always_ff @(posedge core_clk) begin
+    group_b_enable <= (group_b_active && word_marker[TAKE_A_STAGE+9:TAKE_A_STAGE-1] != '0) || reset;
+  end
+
+  fce_clock_gate u_group_b_gate (
+    .clk         (core_clk),
+    .enable      (group_b_enable),
+    .test_enable (scan_en),
+    .gated_clk   (group_b_clk)
+  );
+
   always_ff @(posedge add_clk) begin
     group_a[0] <= group_a[1];
     if (word_marker[TAKE_A_STAGE]) begin
@@ -103,6 +122,9 @@ module fce_grad_out
         group_a[element] <= group_a[element + 1];
       end
     end
+  end
+
+  always_ff @(posedge group_b_clk) begin
     for (int element = 0; element < 8; element++) begin
       if (word_marker[TAKE_B_STAGE]) begin
         group_b[element] <= sum_valid_b ? sum_word_b[32 * element +: 32] : 32'd0;
@@ -112,14 +134,17 @@ module fce_grad_out
     end
   end
 
+  logic [31:0]  group_b_sum;
   logic [31:0]  element_sum;
   logic [223:0] row_sum;
+
+  assign group_b_sum = group_b_active ? group_b[0] : 32'd0;
 
   fce_fp32_add u_add (
     .clk_mid (add_clk),
     .clk_out (add_clk),
     .a       (group_a[0]),
-    .b       (group_b[0]),
+    .b       (group_b_sum),
     .sum     (element_sum)
   );
 
@@ -362,5 +387,10 @@ module fce_grad_out
   assign grad_tuser = output_beat[257];
 
   assign busy = grad_tvalid || !ring_empty || pushing || staging || word_marker != '0 || drain_marker != '0;
+
+  // The region clock runs while a beat marker is at the issue register or in
+  // the marker pipelines. The beat fields shift with the markers, so they
+  // stay aligned with them.
+  assign in_flight = op.beat || word_marker != '0 || drain_marker != '0;
 
 endmodule

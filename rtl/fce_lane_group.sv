@@ -31,6 +31,7 @@ module fce_lane_group
   output logic [255:0] sum_word,
   output logic         sum_valid,
   output logic [255:0] drain_word,
+  output logic         in_flight,
   output logic         busy
 );
 
@@ -255,6 +256,16 @@ module fce_lane_group
     busy = dhidden_write != 2'b00 || sum_valid;
     for (int stage = 2; stage <= LAST_STAGE; stage++) begin
       busy = busy || tag[stage].valid;
+    end
+  end
+
+  // The region clock runs while an operation is at the issue register or in
+  // the tags. The last tag's demand also covers the edge after it, at which
+  // the buffer takes the write and the write and sum valids fall.
+  always_comb begin
+    in_flight = issue_tag.valid;
+    for (int stage = 2; stage <= LAST_STAGE; stage++) begin
+      in_flight = in_flight || tag[stage].valid;
     end
   end
 

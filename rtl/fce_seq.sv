@@ -11,6 +11,7 @@ module fce_seq
 ) (
   input  logic        core_clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        tile_start,
   input  logic        tile_abort,
@@ -18,9 +19,11 @@ module fce_seq
   input  logic [19:0] cfg_vocab_count,
   output logic        tile_done,
   output logic        core_quiet,
-  output logic        tile_active_next,
   output logic        stats_active_next,
   output logic        grad_active_next,
+  output logic [1:0]  lane_issue,
+  output logic        beat_issue,
+  output logic        dot_issue,
   output logic        aborting,
 
   input  logic        hidden_done,
@@ -80,12 +83,30 @@ module fce_seq
     ABORT
   } state_e;
 
+  state_e state;
+
   // Tile constants
+  // The configuration is captured before the tile starts and the active
+  // tokens settle while the hidden vectors load. Both are read only after the
+  // load, so these registers are clocked only in the load phase.
+  logic        tile_enable;
+  logic        tile_clk;
   logic [6:0]  word_last;
   logic [6:0]  slot_last;
   logic [19:0] row_final;
 
   always_ff @(posedge core_clk) begin
+    tile_enable <= state == LOAD || reset;
+  end
+
+  fce_clock_gate u_tile_gate (
+    .clk         (core_clk),
+    .enable      (tile_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk)
+  );
+
+  always_ff @(posedge tile_clk) begin
     word_last <= 7'(cfg_hidden_size[10:3] - 8'd1);
     slot_last <= cfg_hidden_size[10:9] != 2'd0 ? 7'(cfg_hidden_size[10:3] - 8'd1) : 7'd63;
     row_final <= cfg_vocab_count - 20'd1;
@@ -114,7 +135,7 @@ module fce_seq
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge tile_clk) begin
     group_a_token <= group_token_next[0];
     group_b_token <= group_token_next[1];
     group_a_first <= 3'd4 - group_count_next[0];
@@ -122,7 +143,6 @@ module fce_seq
   end
 
   // Position
-  state_e      state;
   logic        pass2;
   logic [19:0] row;
   logic        row_first;
@@ -154,11 +174,33 @@ module fce_seq
     for (int pair = 0; pair < 4; pair++) begin
       pair_ready[pair] <= (grad_ready[pair] || !active[pair]) && (grad_ready[pair + 4] || !active[pair + 4]);
     end
+    loss_drained <= loss_empty;
+  end
+
+  // Every new slot and every new row starts with step 0 of the logit phase.
+  // The target and row conditions are read no earlier than the slot's last
+  // word (step 7 at the smallest hidden size), so they are clocked only at
+  // the two edges after steps 0 and 1, which load the target and then
+  // compare it.
+  logic slot_enable;
+  logic slot_clk;
+
+  always_ff @(posedge core_clk) begin
+    slot_enable <= (state == LOGIT && step[6:1] == 6'd0) || reset;
+  end
+
+  fce_clock_gate u_slot_gate (
+    .clk         (core_clk),
+    .enable      (slot_enable),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     slot_target <= target[slot];
     target_hit <= slot_target == {12'd0, row};
     row_is_last <= row == row_final;
     row_after <= row + 20'd1;
-    loss_drained <= loss_empty;
   end
 
   // Next position and the operation to issue
@@ -554,12 +596,28 @@ module fce_seq
     hidden_read_addr <= hidden_addr_next;
   end
 
-  // Tile state for the region gates and the clock crossing
-  assign tile_active_next = state_next != IDLE;
-  assign stats_active_next = state_next == FINISH_WAIT || state_next == FINISH
-                          || state_next == ABORT || (!pass2_next && (state_next == ROW_WAIT || state_next == LOGIT));
-  assign grad_active_next = state_next == ABORT
-                         || (pass2_next && (state_next == ROW_WAIT || state_next == LOGIT || state_next == DHIDDEN));
+  // Clock demand
+  // In the rows the statistics and gradient units wake for each logit by
+  // themselves, so they are held on here only for the finishing step, an
+  // abort, and the pass 2 row start that clears the gradients' ready flags.
+  assign stats_active_next = state_next == FINISH_WAIT || state_next == FINISH || state_next == ABORT;
+  assign grad_active_next = state_next == ABORT || row_start_next;
+
+  // Lane operations and beat markers reach their first registers an edge
+  // after the issue register, so the phases that issue them, taken from the
+  // state, are a cycle early for the lane and output region gates. A group
+  // without an active token is never issued an operation.
+  logic lane_phase;
+
+  assign lane_phase = state == DHIDDEN || state == DWEIGHT || state == DRAIN;
+  assign lane_issue[0] = lane_phase && active[3:0] != 4'd0;
+  assign lane_issue[1] = lane_phase && active[7:4] != 4'd0;
+  assign beat_issue = state == DWEIGHT || state == DRAIN;
+
+  // The dot-product region takes the next operation's reads and operands.
+  // A drain moves nothing there.
+  assign dot_issue = (op_next.valid && op_next.kind != OP_DRAIN)
+                  || weight_read_next != 2'b00 || hidden_read_next != 4'b0000;
 
   // The abort flag reaches the far side of the block, so it is formed from
   // the state directly rather than through state_next. It equals

@@ -17,6 +17,7 @@ module fce_stats (
   input  logic        finish,
   input  logic [7:0]  active,
   output logic        finish_busy,
+  output logic        work_next,
   output logic        loss_valid,
   output logic [63:0] loss_word,
   output logic [31:0] lse [8]
@@ -227,6 +228,12 @@ module fce_stats (
       endcase
     end
   end
+
+  // Clock demand
+  // The unit needs the next edge while it works on a token or the finish, and
+  // once more after the eighth loss word to drop its valid and the busy flag.
+  assign work_next = state == STATE_IDLE ? finish || (in_valid && !in_first_row)
+                                         : !(state == STATE_SUM && settle == 2'd0);
 
   // The busy flag falls after the cycle that shows the eighth loss word.
   always_ff @(posedge clk) begin

@@ -135,6 +135,7 @@ module issime_fce
     .frame_error      (status_frame_error),
     .core_clk         (core_clk),
     .core_reset       (core_reset),
+    .scan_en          (scan_en),
     .tile_start       (tile_start),
     .tile_abort       (tile_abort),
     .cfg_hidden_size  (cfg_hidden_size),
@@ -148,11 +149,24 @@ module issime_fce
   );
 
   // Region and unit clocks
-  // Each region gate is on while a tile is active, and the statistics and
-  // gradient units are clocked only in the passes that use them.
-  logic       tile_active_next;
+  // The dot-product region with its buffers, a lane group with its dHidden
+  // buffers and the output stage are clocked only while they have
+  // operations, reads or writes, and the statistics and gradient units only
+  // while a logit is on its way to them or in their work, besides the
+  // sequencer's own phases. A taken stream beat is written to its buffer at
+  // the next edge, so the handshake itself wakes the dot-product region.
   logic       stats_active_next;
   logic       grad_active_next;
+  logic       dot_issue;
+  logic       dot_in_flight;
+  logic [1:0] lane_issue;
+  logic [1:0] lane_in_flight;
+  logic       beat_issue;
+  logic       output_in_flight;
+  logic       stats_valid_next;
+  logic       grad_valid_next;
+  logic       stats_work_next;
+  logic       grad_work_next;
   logic [3:0] region_enable;
   logic [3:0] region_clk;
   logic       stats_enable;
@@ -161,9 +175,13 @@ module issime_fce
   logic       grad_clk;
 
   always_ff @(posedge core_clk) begin
-    region_enable <= {4{tile_active_next || core_reset}};
-    stats_enable <= stats_active_next || core_reset;
-    grad_enable <= grad_active_next || core_reset;
+    region_enable[0] <= dot_issue || dot_in_flight || (weight_tvalid && weight_tready)
+                     || (hidden_tvalid && hidden_tready) || core_reset;
+    region_enable[1] <= lane_issue[0] || lane_in_flight[0] || core_reset;
+    region_enable[2] <= lane_issue[1] || lane_in_flight[1] || core_reset;
+    region_enable[3] <= beat_issue || output_in_flight || core_reset;
+    stats_enable <= stats_active_next || stats_valid_next || stats_work_next || core_reset;
+    grad_enable <= grad_active_next || grad_valid_next || grad_work_next || core_reset;
   end
 
   fce_clock_gate u_dot_gate (
@@ -295,15 +313,18 @@ module issime_fce
   ) u_seq (
     .core_clk          (core_clk),
     .reset             (core_reset),
+    .scan_en           (scan_en),
     .tile_start        (tile_start),
     .tile_abort        (tile_abort),
     .cfg_hidden_size   (cfg_hidden_size[10:3]),
     .cfg_vocab_count   (cfg_vocab_count),
     .tile_done         (tile_done),
     .core_quiet        (core_quiet),
-    .tile_active_next  (tile_active_next),
     .stats_active_next (stats_active_next),
     .grad_active_next  (grad_active_next),
+    .lane_issue        (lane_issue),
+    .beat_issue        (beat_issue),
+    .dot_issue         (dot_issue),
     .aborting          (aborting),
     .hidden_done       (hidden_done),
     .active            (active),
@@ -412,12 +433,15 @@ module issime_fce
     .hidden_read_data (hidden_read_data),
     .grad             (grad),
     .lane_product     (lane_product),
+    .stats_valid_next (stats_valid_next),
+    .grad_valid_next  (grad_valid_next),
     .stats_valid      (stats_valid),
     .grad_valid       (grad_valid),
     .logit_token      (logit_token),
     .logit_first_row  (logit_first_row),
     .logit_target_row (logit_target_row),
     .logit            (logit),
+    .in_flight        (dot_in_flight),
     .busy             (dot_busy)
   );
 
@@ -445,6 +469,7 @@ module issime_fce
     .finish        (stats_finish),
     .active        (stats_active),
     .finish_busy   (stats_finish_busy),
+    .work_next     (stats_work_next),
     .loss_valid    (stats_loss_valid),
     .loss_word     (stats_loss_word),
     .lse           (lse)
@@ -461,7 +486,8 @@ module issime_fce
     .loss_scale    (cfg_loss_scale),
     .grad          (grad),
     .grad_ready    (grad_ready),
-    .row_start     (grad_row_start)
+    .row_start     (grad_row_start),
+    .work_next     (grad_work_next)
   );
 
   // Lane groups and their dHidden buffers
@@ -495,6 +521,7 @@ module issime_fce
     .sum_word           (sum_word[0]),
     .sum_valid          (sum_valid[0]),
     .drain_word         (drain_word[0]),
+    .in_flight          (lane_in_flight[0]),
     .busy               (lane_busy[0])
   );
 
@@ -517,6 +544,7 @@ module issime_fce
     .sum_word           (sum_word[1]),
     .sum_valid          (sum_valid[1]),
     .drain_word         (drain_word[1]),
+    .in_flight          (lane_in_flight[1]),
     .busy               (lane_busy[1])
   );
 
@@ -561,32 +589,41 @@ module issime_fce
   );
 
   // Outputs
+  // The output stage reads a lane group's activity only in dWeight beats,
+  // long after the tokens are known.
   logic grad_out_busy;
   logic loss_busy;
+  logic group_b_active;
+
+  always_ff @(posedge core_clk) begin
+    group_b_active <= active[7:4] != 4'd0;
+  end
 
   fce_grad_out #(
     .LANES (LANES)
   ) u_grad_out (
-    .core_clk     (core_clk),
-    .region_clk   (region_clk[3]),
-    .reset        (core_reset),
-    .port_reset   (core_port_reset),
-    .scan_en      (scan_en),
-    .aborting     (aborting),
-    .op           (op),
-    .sum_word_a   (sum_word[0]),
-    .sum_word_b   (sum_word[1]),
-    .sum_valid_a  (sum_valid[0]),
-    .sum_valid_b  (sum_valid[1]),
-    .drain_word_a (drain_word[0]),
-    .drain_word_b (drain_word[1]),
-    .grad_tdata   (grad_tdata),
-    .grad_tvalid  (grad_tvalid),
-    .grad_tready  (grad_tready),
-    .grad_tlast   (grad_tlast),
-    .grad_tuser   (grad_tuser),
-    .beat_taken   (grad_beat_taken),
-    .busy         (grad_out_busy)
+    .core_clk       (core_clk),
+    .region_clk     (region_clk[3]),
+    .reset          (core_reset),
+    .port_reset     (core_port_reset),
+    .scan_en        (scan_en),
+    .aborting       (aborting),
+    .group_b_active (group_b_active),
+    .op             (op),
+    .sum_word_a     (sum_word[0]),
+    .sum_word_b     (sum_word[1]),
+    .sum_valid_a    (sum_valid[0]),
+    .sum_valid_b    (sum_valid[1]),
+    .drain_word_a   (drain_word[0]),
+    .drain_word_b   (drain_word[1]),
+    .grad_tdata     (grad_tdata),
+    .grad_tvalid    (grad_tvalid),
+    .grad_tready    (grad_tready),
+    .grad_tlast     (grad_tlast),
+    .grad_tuser     (grad_tuser),
+    .beat_taken     (grad_beat_taken),
+    .in_flight      (output_in_flight),
+    .busy           (grad_out_busy)
   );
 
   fce_loss_out u_loss_out (
