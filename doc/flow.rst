@@ -77,7 +77,7 @@ Stages
    * - ``stitch``
      - ``flow/stitch.tcl``
      - ``stitch.odb``
-     - ``scan_chains.txt``
+     - ``scan_chains.txt``, ``scan_stitch.txt``
    * - ``place``
      - ``flow/place.tcl``, ``flow/place_image.tcl``
      - ``place.odb``
@@ -140,9 +140,18 @@ The scan stage replaces each DFFHQN that ``synth_no_scan.txt`` does not
 list with the SDFH flip-flop of the same drive and flavour, under the same
 name, with SE on ``scan_en``. Until
 the chains are stitched, each SI takes the flip-flop's own QN. After global
-placement the flip-flops of ``core_clk`` are split into 8 chains by position
-and those of ``fabric_clk`` form chain 8. Each chain runs up the west half of
-its band and down the east half, from ``scan_in[i]`` to ``scan_out[i]``.
+placement the flip-flops are grouped by the clock gate that drives them,
+and the flip-flops on an ungated clock form a group of their own. The groups
+of ``core_clk`` stand in a row from west to east by their mean position, and
+the row is cut into 8 chains whose lengths differ by at most one flip-flop.
+The flip-flops of ``fabric_clk`` form chain 8. Within a chain each group is
+one serpentine through columns of its flip-flops, and the groups are linked
+in the order that needs the least wire from ``scan_in[i]`` to
+``scan_out[i]``. We keep the chains within a gated branch because the
+branches' insertion delays differ by up to 170 ps at SS, and every shift
+path from one branch to another is a hold risk after the tree.
+``scan_stitch.txt`` gives the hops between branches and the SI wire of each
+chain.
 SDFH has only an inverted output, so a chain with an odd number of
 flip-flops inverts.
 

@@ -15,13 +15,10 @@ foreach inst [$block getInsts] {
 }
 repair_timing -setup -skip_pin_swap -max_utilization 72
 
-# The functional constraints hold scan_en at 0, which leaves the shift paths
-# into SI out of hold repair. With the case analysis lifted, the shift paths
-# are repaired for hold at 1 GHz along with the functional ones. Later stages
-# repair functional hold only, because each buffer there costs a reroute.
-unset_case_analysis [get_ports scan_en]
+# The scan flops' SI checks carry no scan_en condition, so the shift paths
+# are timed and repaired for hold here along with the functional ones, though
+# the functional constraints hold scan_en at 0.
 repair_timing -hold -hold_margin 5 -max_utilization 75 -max_buffer_percent 20
-read_constraints $func_sdc
 detailed_placement
 check_placement -verbose
 

@@ -1,16 +1,19 @@
-# Scan chains stitched by location after global placement
+# Scan chains stitched after global placement, each kept within a clock-gate
+# branch where the balance of the chains allows
 source flow/common.tcl
 load_checkpoint global_place
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set core_chains 8
 
-# The clock port behind a clock pin, through clock gates and buffers
+# The clock port behind a clock pin, and the first clock gate on the way
 proc clock_source {net} {
+  set gate ""
   while {1} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
+        return [list [$bterm getName] $gate]
       }
     }
     set driver ""
@@ -25,6 +28,9 @@ proc clock_source {net} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
+      if {$gate eq ""} {
+        set gate [$inst getName]
+      }
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
@@ -34,42 +40,175 @@ proc clock_source {net} {
   }
 }
 
+# Flops by clock and branch. The flops on the ungated clock form a branch
+# named after the clock.
 set flops {core_clk {} fabric_clk {}}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  lassign [clock_source [[$inst findITerm CLK] getNet]] clock gate
   if {![dict exists $flops $clock]} {
     error "[$inst getName] is clocked from $clock"
   }
+  set branch [expr {$gate eq "" ? $clock : $gate}]
   lassign [$inst getLocation] x y
-  dict lappend flops $clock [list $inst $x $y]
+  dict lappend flops $clock [list $inst $x $y $branch]
 }
 
-# A chain runs up the west half of its band and down the east half, so that
-# it starts and ends near the scan pins on the south edge.
-proc band_order {members} {
+proc distance {from to} {
+  expr {abs([lindex $from 1] - [lindex $to 1]) + abs([lindex $from 2] - [lindex $to 2])}
+}
+
+proc path_length {members} {
+  set length 0
+  set previous [lindex $members 0]
+  foreach member [lrange $members 1 end] {
+    incr length [distance $previous $member]
+    set previous $member
+  }
+  return $length
+}
+
+# A loop through the flops in an even number of columns of equal count, up
+# one column and down the next, so that it starts at the southwest of the
+# flops' area and ends at the southeast. The column count with the least
+# wire is kept.
+proc loop_order {members} {
   set by_x [lsort -integer -index 1 $members]
-  set half [expr {[llength $by_x] / 2}]
-  set west [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+  set count [llength $by_x]
+  set best {}
+  set best_length -1
+  for {set columns 2} {$columns == 2 || $count >= 4 * $columns} {incr columns 2} {
+    set order {}
+    for {set column 0} {$column < $columns} {incr column} {
+      set first [expr {$column * $count / $columns}]
+      set last [expr {($column + 1) * $count / $columns - 1}]
+      set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+      lappend order {*}[lsort -integer $direction -index 2 [lrange $by_x $first $last]]
+    }
+    set length [path_length $order]
+    if {$best_length < 0 || $length < $best_length} {
+      set best $order
+      set best_length $length
+    }
+  }
+  return $best
+}
+
+# The branches stand in a row from west to east by their mean x, each branch
+# sorted by x, and the row is cut into chains of equal length. A chain thus
+# holds whole branches, and at each end at most a part of a branch that it
+# shares with its neighbour. Each branch of a chain becomes one loop.
+proc chain_loops {members chains} {
+  set sums {}
+  foreach member $members {
+    lassign $member inst x y branch
+    dict incr sums $branch,x $x
+    dict incr sums $branch,count
+  }
+  set row {}
+  foreach member $members {
+    set branch [lindex $member 3]
+    lappend row [list [expr {double([dict get $sums $branch,x]) / [dict get $sums $branch,count]}] $branch {*}$member]
+  }
+  set row [lsort -real -index 0 [lsort -integer -index 3 [lsort -index 1 $row]]]
+  set row [lmap entry $row {lrange $entry 2 end}]
+
+  set result {}
+  set count [llength $row]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set loops {}
+    set piece {}
+    foreach member [lrange $row $first $last] {
+      if {[llength $piece] && [lindex $member 3] ne [lindex $piece end 3]} {
+        lappend loops [loop_order $piece]
+        set piece {}
+      }
+      lappend piece $member
+    }
+    lappend loops [loop_order $piece]
+    lappend result $loops
+  }
+  return $result
+}
+
+# The loops of a chain in the order and direction that need the least wire
+# from scan_in to scan_out, so that the chain starts and ends as near the
+# scan pins as its loops allow. A chain has a few loops, so every order is
+# tried by dynamic programming over the sets of loops already passed.
+proc link_loops {loops start end} {
+  set count [llength $loops]
+  set ends [lmap loop $loops {list [lindex $loop 0] [lindex $loop end]}]
+  set best {}
+  for {set loop 0} {$loop < $count} {incr loop} {
+    foreach direction {0 1} {
+      set cost [distance $start [lindex $ends $loop $direction]]
+      dict set best [expr {1 << $loop}],$loop,$direction [list $cost [list [list $loop $direction]]]
+    }
+  }
+  set full [expr {(1 << $count) - 1}]
+  for {set passed 1} {$passed < $full} {incr passed} {
+    for {set last 0} {$last < $count} {incr last} {
+      foreach direction {0 1} {
+        if {![dict exists $best $passed,$last,$direction]} {
+          continue
+        }
+        lassign [dict get $best $passed,$last,$direction] cost path
+        set exit [lindex $ends $last [expr {1 - $direction}]]
+        for {set next 0} {$next < $count} {incr next} {
+          if {$passed & (1 << $next)} {
+            continue
+          }
+          foreach next_direction {0 1} {
+            set key [expr {$passed | (1 << $next)}],$next,$next_direction
+            set total [expr {$cost + [distance $exit [lindex $ends $next $next_direction]]}]
+            if {![dict exists $best $key] || $total < [lindex [dict get $best $key] 0]} {
+              dict set best $key [list $total [concat $path [list [list $next $next_direction]]]]
+            }
+          }
+        }
+      }
+    }
+  }
+
+  set best_cost -1
+  for {set last 0} {$last < $count} {incr last} {
+    foreach direction {0 1} {
+      lassign [dict get $best $full,$last,$direction] cost path
+      incr cost [distance [lindex $ends $last [expr {1 - $direction}]] $end]
+      if {$best_cost < 0 || $cost < $best_cost} {
+        set best_cost $cost
+        set best_path $path
+      }
+    }
+  }
   set order {}
-  foreach member [concat $west $east] {
-    lappend order [lindex $member 0]
+  foreach step $best_path {
+    lassign $step loop direction
+    set members [lindex $loops $loop]
+    lappend order {*}[expr {$direction ? [lreverse $members] : $members}]
   }
   return $order
 }
 
-set chains {}
-set core [lsort -integer -index 1 [dict get $flops core_clk]]
-set count [llength $core]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $count / $core_chains}]
-  set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend chains core_clk [band_order [lrange $core $first $last]]
+proc port_position {bterm} {
+  set box [$bterm getBBox]
+  return [list [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-lappend chains fabric_clk [band_order [dict get $flops fabric_clk]]
+
+set chains {}
+set index 0
+foreach {clock count} [list core_clk $core_chains fabric_clk 1] {
+  foreach loops [chain_loops [dict get $flops $clock] $count] {
+    set start [port_position [$block findBTerm "scan_in\[$index\]"]]
+    set end [port_position [$block findBTerm "scan_out\[$index\]"]]
+    lappend chains $clock [link_loops $loops $start $end]
+    incr index
+  }
+}
 
 proc output_net {inst} {
   set iterm [$inst findITerm QN]
@@ -104,6 +243,9 @@ proc remove_dead_driver {net} {
 
 set report [open [report_file scan_chains.txt] w]
 puts $report [format "%-6s %-10s %7s  %s" chain clock length polarity]
+set wire_report [open [report_file scan_stitch.txt] w]
+puts $wire_report [format "%-6s %-10s %7s %9s %6s %12s %12s" chain clock length branches hops "SI wire um" "port wire um"]
+set totals {length 0 branches 0 hops 0 wire 0 port_wire 0}
 set index 0
 foreach {clock order} $chains {
   if {![llength $order]} {
@@ -112,7 +254,7 @@ foreach {clock order} $chains {
 
   # The last flop must not drive a port of its own.
   set tail [expr {[llength $order] - 1}]
-  while {$tail >= 0 && [llength [[output_net [lindex $order $tail]] getBTerms]]} {
+  while {$tail >= 0 && [llength [[output_net [lindex $order $tail 0]] getBTerms]]} {
     incr tail -1
   }
   if {$tail < 0} {
@@ -123,7 +265,8 @@ foreach {clock order} $chains {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set previous [$scan_in getNet]
-  foreach inst $order {
+  foreach member $order {
+    set inst [lindex $member 0]
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
   }
@@ -134,10 +277,32 @@ foreach {clock order} $chains {
   set length [llength $order]
   set polarity [expr {$length % 2 ? "inverting" : "non-inverting"}]
   puts $report [format "%-6d %-10s %7d  %s" $index $clock $length $polarity]
+
+  # Hops between branches and wire at placement positions
+  set branches [llength [lsort -unique [lmap member $order {lindex $member 3}]]]
+  set hops 0
+  foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+    if {[lindex $from 3] ne [lindex $to 3]} {
+      incr hops
+    }
+  }
+  set wire [path_length $order]
+  set port_wire [expr {[distance [port_position $scan_in] [lindex $order 0]] + [distance [lindex $order end] [port_position $scan_out]]}]
+  puts $wire_report [format "%-6d %-10s %7d %9d %6d %12.1f %12.1f" $index $clock $length $branches $hops \
+    [expr {double($wire) / $dbu}] [expr {double($port_wire) / $dbu}]]
+  foreach key {length branches hops wire port_wire} {
+    dict incr totals $key [set $key]
+  }
   incr index
 }
 close $report
+dict with totals {
+  puts $wire_report [format "%-6s %-10s %7d %9d %6d %12.1f %12.1f" all "" $length $branches $hops \
+    [expr {double($wire) / $dbu}] [expr {double($port_wire) / $dbu}]]
+}
+close $wire_report
 puts [exec cat [report_file scan_chains.txt]]
+puts [exec cat [report_file scan_stitch.txt]]
 
 require_constrained
 connect_supplies
