@@ -82,8 +82,11 @@ proc on_grid {value step} {
 set core_height [expr {ceil((2 * $macro_height + $stack_gap) / $row_height) * $row_height}]
 set core_margin 2.16
 set die_height [expr {$core_height + 2 * $core_margin}]
-# At RTL freeze this derived width is replaced by the run's figure.
-set core_width [expr {$l_area_target / ($core_height * (1.0 - $notch_width_share * $notch_height_share))}]
+# The width is fixed at RTL freeze: synthesis of the frozen RTL (c1f44d3)
+# gave 350.460 um at the starting utilization. The width that the current
+# netlist would give is printed beside it.
+set derived_width [expr {$l_area_target / ($core_height * (1.0 - $notch_width_share * $notch_height_share))}]
+set core_width 350.460
 
 # East leg: dHidden 2 under the notch edge, dHidden 3 beside the output strip
 set dhidden3_x [expr {floor(($core_width - $strip_width - $wide_width) / $site_width) * $site_width}]
@@ -118,7 +121,8 @@ set l_area [expr {$core_width * $core_height - ($core_width - $notch_x) * ($core
 set outline [open [report_file floorplan_outline.txt] w]
 puts $outline [format "cell area           %10.1f um2" $cell_area]
 puts $outline [format "macro area          %10.1f um2" $macro_area]
-puts $outline [format "die                 %10.3f x %.3f um (%.2f:1)" $die_width $die_height [expr {$die_width / $die_height}]]
+puts $outline [format "die                 %10.3f x %.3f um (%.2f:1), frozen" $die_width $die_height [expr {$die_width / $die_height}]]
+puts $outline [format "width at 52%%        %10.3f um from this netlist" $derived_width]
 puts $outline [format "core                %10.3f x %.3f um at y = %.3f um" $core_width $core_height $core_margin]
 puts $outline [format "notch               x > %.3f um, y > %.3f um (%.3f x %.3f um of the core)" \
   $notch_x $notch_y [expr {$core_width - $notch_x}] [expr {$core_top - $notch_y}]]
