@@ -115,6 +115,37 @@ database, so no extracted figure exists yet.
      - n/a
      - n/a
 
+RTL freeze
+----------
+
+The RTL is frozen at commit c1f44d3 with LANES = 8. From here on, each RTL
+change needs a reason from a report, a review or a failing test. Synthesis
+of that commit (r4) gave 84,471 cells and 10,526.6 um2 of standard cells, and
+with the SRAMs' 19,598.9 um2 at the starting utilization of 52% it set the
+outline, which ``flow/floorplan.tcl`` now holds as numbers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 350.460 x 196.560 um (1.78:1), 68,886.4 um2
+   * - Notch (northeast)
+     - x above 227.826 um, y above 117.450 um: 122.634 x 79.110 um of the die
+   * - Die area of the L
+     - 59,184.8 um2
+   * - Core
+     - 350.460 x 192.240 um at y = 2.160 um
+   * - Core area of the L
+     - 57,935.7 um2
+
+The die is two SRAMs tall with a 24 um gap, and its width follows the area,
+so the outline is 1.78:1 where the specification asks for about 1.6:1. A
+1.6:1 outline of the same area would be about 209 um tall and 330 um wide,
+with the SRAM rows 37 um apart and the channels 12% narrower. That has not
+been tried.
+
 Records
 -------
 
