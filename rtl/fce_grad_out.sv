@@ -95,13 +95,22 @@ module fce_grad_out
   logic [31:0] group_b [8];
 
   // Group B's sums are all +0 in a tile without an active token in the
-  // group, so its registers are then left unclocked and the adder takes +0
-  // in their place.
+  // group. Its registers then take +0 at the first word and stay unclocked
+  // after it, so the adder reads them without a select.
   logic group_b_enable;
   logic group_b_clk;
+  logic group_b_zero;
 
   always_ff @(posedge core_clk) begin
-    group_b_enable <= (group_b_active && word_marker[TAKE_A_STAGE+9:TAKE_A_STAGE-1] != '0) || reset;
+    group_b_enable <= ((group_b_active || !group_b_zero) && word_marker[TAKE_A_STAGE+9:TAKE_A_STAGE-1] != '0) || reset;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      group_b_zero <= 1'b0;
+    end else if (group_b_enable && word_marker[TAKE_B_STAGE]) begin
+      group_b_zero <= !sum_valid_b;
+    end
   end
 
   fce_clock_gate u_group_b_gate (
@@ -134,17 +143,14 @@ module fce_grad_out
     end
   end
 
-  logic [31:0]  group_b_sum;
   logic [31:0]  element_sum;
   logic [223:0] row_sum;
-
-  assign group_b_sum = group_b_active ? group_b[0] : 32'd0;
 
   fce_fp32_add u_add (
     .clk_mid (add_clk),
     .clk_out (add_clk),
     .a       (group_a[0]),
-    .b       (group_b_sum),
+    .b       (group_b[0]),
     .sum     (element_sum)
   );
 
