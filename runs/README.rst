@@ -140,6 +140,20 @@ outline, which ``flow/floorplan.tcl`` now holds as numbers:
    * - Core area of the L
      - 57,935.7 um2
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - fcc81ba
+     - Output group B cleared once per tile instead of selected at the
+       group-sum adder's input
+     - r4 after the clock tree: worst setup -130.8 ps, from
+       ``group_b_active`` through the select into the adder
+
 The die is two SRAMs tall with a 24 um gap, and its width follows the area,
 so the outline is 1.78:1 where the specification asks for about 1.6:1. A
 1.6:1 outline of the same area would be about 209 um tall and 330 um wide,
