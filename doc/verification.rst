@@ -1,0 +1,57 @@
+Issime-FCE verification
+=======================
+
+The top-level testbench (``tb/issime_fce_tb.sv``) drives the block's ports
+from the specification and checks every result bit-exact against the
+reference model's cases in ``tests/cases/``. It has twelve runs, chosen by
+``+test``: workload (the sustained run that measures row time and gives the
+activity for power), small, two random seeds, masks, starve, backpressure,
+core_reset, fabric_reset, ahb, idle and half (4 of 8 tokens masked). The
+sign-off command runs them on the RTL, measures coverage and draws the
+mutants. CI runs these checks on every change.
+
+Surviving mutants
+-----------------
+
+On RTL c1f44d3 the bench caught 28 of 30 mutants of the full draw and 17 of
+20 of the control draw, over both bars (26 and 14).
+The sign-off command's proof gave up on the five survivors. Each was then
+built by hand and run beside the design through the twelve runs and a sweep
+of fabric resets across the accept edge and across tile completion, with
+every output compared at every edge. No output differed, and the reason is
+given below. None of these was checked with a formal tool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no port can see it
+   * - 9
+     - ``u_hidden_in.target`` bit 27 of token 3 inverted at the register
+       output
+     - The register holds through its own output, so the flipped bit is
+       written back while it holds and read correctly once the next beat
+       loads it. It is wrong only between the two target beats and after a
+       reset or abort, and the sequencer reads targets only after the whole
+       hidden tile is in.
+   * - 26
+     - Pair adder 2's near-path difference bit 1 stuck at 0
+     - The pair adders add exact BF16 products, whose fraction bits 7 to 0
+       are always zero, so that bit of the difference is never set.
+   * - 96
+     - ``u_cdc.running`` stuck at 1 in the frame error's update
+     - The extra update happens only when a tile completes while the crossing
+       recovers from an abort. The fabric reads the held flag only while
+       acknowledge is high, and acknowledge rises only on the normal update's
+       edge.
+   * - 97
+     - The word tree's clock gate enable stuck at 1
+     - The extra edges move only data that nobody reads, so the mutant costs
+       power alone. The bench observes ports only.
+   * - 106
+     - The configuration copy also taken at the other confirm counts
+     - Between requests only a fabric reset changes the configuration, and it
+       drops the request at the same edge. A tile started on a late copy is
+       aborted before the configuration reaches a port, and the next tile
+       takes a fresh copy.
