@@ -170,6 +170,7 @@ $(BUILD_DIR)/drt.odb: $(BUILD_DIR)/drt.inputs | $(FAST_CELL_LIBS)
 # Extraction runs in a session of its own, since it drops the router's
 # patches from the database it reads.
 $(BUILD_DIR)/drt.spef: $(BUILD_DIR)/drt.odb flow/extract.tcl
+	@mkdir -p $(BUILD_DIR)/logs
 	EXTRACT_STAGE=drt $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS) flow/extract.tcl \
 	  > $(BUILD_DIR)/logs/extract_drt.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/extract_drt.log; exit 1; }
 
