@@ -19,7 +19,12 @@ report_tns >> $timing
 # are routed again. Hold repair under global-route parasitics reroutes every
 # net it touches and ran for over 20 minutes without an end, so the hold
 # misses that routing shows are left to the ECO on extracted parasitics.
+# The scan enable nets are repaired too, with their case analysis lifted as
+# at placement: on r3 the SE pins of the SRAM gate copies, added after
+# placement, reached 870 ps of slew at SS (limit 320).
+unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
 repair_design -slew_margin 10 -cap_margin 10
+read_constraints $func_sdc
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

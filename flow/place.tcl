@@ -6,10 +6,11 @@ require_constrained
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Both modes hold scan_en and scan_mode constant, so OpenSTA sees no slew on
-# them and repair would leave every SE pin on the port. They are buffered and
+# Both modes hold scan_en and scan_mode constant, and the functional mode
+# scan_in, so OpenSTA sees no slew on them, repair would leave every SE pin
+# on the port and buffer_ports would skip them. They are buffered and
 # repaired with the case analysis lifted, which the constraints then restore.
-unset_case_analysis [get_ports {scan_en scan_mode}]
+unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
 
 # A buffer at every port, and one tie cell for each load
 buffer_ports
