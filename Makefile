@@ -350,7 +350,7 @@ signoff-run: $(BUILD_DIR)/final.gds
 signoff: $(BUILD_DIR)/final.gds
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff-run"; \
-	for check in $(OWN_CHECKS); do \
+	for check in views $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: not passed:$$failed"; exit 1; fi; \

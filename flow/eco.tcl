@@ -21,8 +21,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Setup is mended by sizing and Vt swaps alone. Rebuffering builds its trees
+# from global routes, which a routed database loaded from disk lacks
+# (RSZ-0074 on r3).
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -max_utilization 78
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_utilization 78
 repair_timing -hold -hold_margin 3 -max_utilization 80 -max_buffer_percent 20
 
 # Unchanged cells stay where they are, so that only new and resized cells

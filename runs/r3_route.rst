@@ -94,9 +94,13 @@ nothing, because the SDFH Liberty times SI whatever SE holds.
 Detailed route
 --------------
 
-Detailed routing (M2 to M7, 12 threads) is the longest stage by far. It
-converged to no violations in six passes and 2 h 05 min (20 h 48 min of
-CPU, 36 GB at its peak), with 780 mm of wire and 1,040,885 vias::
+Detailed routing (M2 to M7) is the longest stage by far. The first attempt,
+on 12 threads, converged to no violations in six passes and 2 h 05 min, and
+then stopped at its last check on a command name that does not exist
+(``ord::design_is_routed``) before it saved its checkpoint. With the check
+mended, the stage ran again from the same ``grt.odb`` on 10 threads and gave
+the same passes, the same 779,927 um of wire and 1,040,885 vias in 2 h 25 min
+(35.5 GB at its peak)::
 
    [INFO DRT-0199]   Number of violations = 32756.
    [INFO DRT-0199]   Number of violations = 4610.
@@ -104,39 +108,97 @@ CPU, 36 GB at its peak), with 780 mm of wire and 1,040,885 vias::
    [INFO DRT-0199]   Number of violations = 148.
    [INFO DRT-0199]   Number of violations = 3.
    [INFO DRT-0199]   Number of violations = 0.
-   [INFO DRT-0198] Complete detail routing.
-   [INFO ANT-0001] Found 0 pin violations.
-   Error: drt.tcl, 19 invalid command name "ord::design_is_routed"
 
-The stage then stopped at its last check, on a command name that does not
-exist (the command is ``design_is_routed``), before it saved its checkpoint,
-so the routed database was lost. The check is mended, and the stage now
-writes ``drt_unchecked.odb`` right after routing, outside make's targets, so
-that a failing check can no longer cost the routing. The fill, extraction,
-GDS and the whole sign-off run come after the stage has run again from
-``grt.odb``. Only global-route figures exist so far for timing.
+The picture shows the routed block from ``make final``.
 
-Not run yet
------------
+.. image:: r3_route/route.png
 
-The ECO stage (``flow/eco.tcl``, repair on extracted parasitics and reroute
-of the touched nets) has not run. The own checks (scan shift, four-state
-reset, utilization, SLVT share, port clocks, power) have run only on
-development databases of this RTL, and the whole sign-off has not run.
+Whole sign-off run
+------------------
+
+``make final gds ROUTED_STAGE=drt`` filled and extracted the routed database
+without the ECO (final 334 s), and ``signoff run signoff/issime_fce.toml
+--record`` then ran every check on it in 79 minutes (``runs/signoff.csv``
+holds its figures). The verdict was SIGNOFF FAIL: 24 checks passed, and
+equiv, clocks and electrical failed, with slack open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on r3, before the ECO
+   * - lock, design, size, structure, crossings, bench, coverage, gatesim,
+       rtl, placement, macros, grid, routing, corners, parasitics,
+       constrained, exceptions, sdc, goals
+     - pass
+   * - drc, lvs
+     - pass (DRC on 144 of 720 windows; ASAP7 has no LVS deck, so the GDS's
+       metal and vias were traced to the cells' pins)
+   * - power, ir
+     - pass, 87.5 mW at the workload with the SRAMs' stated power
+   * - slack
+     - setup -13.8 ps at SS (17 endpoints), hold -66 ps at FF (681
+       endpoints, most on SI pins)
+   * - electrical
+     - 76 SE pins over the 320 ps slew limit at SS, worst 871 ps at the SRAM
+       gate copies; scan_in[0..8] without a port buffer
+   * - clocks
+     - one port register, ``u_weight_in.accepted_last``, 70 ps after the
+       port mean (limit 50); 47 clock pins over 60 ps of slew at TT, worst
+       236 ps at ``u_dot.final_enable``, which sits on an upper tree net
+   * - equiv
+     - the ten SRAM clock pins differ: the gate copies that
+       ``sram_clocks`` adds have no partner in the synthesized netlist
+
+The SE slew and the missing scan_in buffers come from the case analysis on
+the scan ports, which made repair and ``buffer_ports`` skip them after
+placement; ``place`` and ``grt`` now lift it for scan_in, scan_en and
+scan_mode. The equivalence miss needs the SRAM gates in the RTL, inside
+the SRAM wrappers, so that both netlists carry them.
+
+Own checks
+----------
+
+On the same final database and SPEF (``make check-*``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Utilization of the L
+     - 56.1%, every instance inside the L: pass
+   * - SLVT share
+     - 10.9% of 92,461 cells: pass
+   * - Scan shift
+     - 9 chains, 11,194 flip-flops, all as shifted in: pass
+   * - Four-state reset
+     - 6 control outputs known and idle after reset: pass
+   * - Power at TT
+     - full 26.7 mW, half load 66.4% (limit 60%): fail; idle 9.2%: pass
+   * - Port clocks at SS
+     - ``u_weight_in.accepted_last`` +70 ps, the grad and loss output clock
+       gates -107 and -82 ps from the tree mean (limit 50): fail
+
+ECO
+---
+
+``flow/eco.tcl`` ran on the routed database with its extracted SPEF. Setup
+repair first stopped with RSZ-0074, because rebuffering builds its trees from
+global routes, which a database read from disk lacks; the stage now repairs
+setup by sizing and Vt swaps only. It then met setup with 11 Vt swaps
+(-13.8 to +0.5 ps) and hold with 1,240 hold buffers at 853 endpoints (-66 to
++3.0 ps, 0.3% of the area). Its detailed route was killed by the kernel at
+31 GB while the sign-off run held the rest of the memory, and was run again
+alone (see the run table for its result).
 
 Next
 ----
 
-- Route faster: the first pass (55 minutes, 32,756 violations) dominates.
-  Its violations should be read by layer and rule before the next attempt,
-  and the layer adjustments of global routing and the placement density
-  judged against them at global route.
-- Hold on global-route parasitics is 74 ps short on SI pins between gated
-  branches: either stitch the chains within a branch, or repair hold on
-  estimated parasitics with a margin that covers the difference.
-- The comment in ``flow/cts_repair.tcl`` that says the case analysis on
-  ``scan_en`` keeps SI out of hold repair is wrong (the lift changed nothing),
-  and goes with the next change to that stage, so that the r3 checkpoints
-  stay valid for the stages after it until then.
-- The SRAM gate copies' enables are the worst setup path after the tree
-  (-293 ps before repair): their enable registers should sit beside them.
+- r4 carries the frozen RTL with the power gating, the stitching by clock
+  branch and the scan port fixes. The SRAM gate copies move into the RTL
+  for equivalence.
+- The two stream output clock gates sit 80 to 110 ps ahead of the tree mean,
+  since their enable comes from tready and their subtree drives 259 and 65
+  registers. Either the gates are split so each drives its registers
+  without buffers, or the limit is judged on the enable's slack.
