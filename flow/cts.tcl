@@ -7,14 +7,21 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # The tree builder puts every SRAM on a macro tree of its own, clocked well
-# ahead of the registers. Their clock pins come off the tree while it is built
-# and are hung on the register tree afterwards.
+# ahead of the registers. Each SRAM's own clock gate and its clock pin come
+# off the tree while it is built and are hung on the register tree
+# afterwards.
 set macro_roots {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set iterm [$inst findITerm clk]
-    dict set macro_roots [$inst getName] [[$iterm getNet] getName]
+    set root [$iterm getNet]
+    set gate [[$root getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [llength [$root getITerms]] != 2} {
+      error "[$inst getName]: its clock pin is not driven by a gate of its own"
+    }
+    dict set macro_roots [$inst getName] [$root getName]
     $iterm disconnect
+    [$gate findITerm CLK] disconnect
   }
 }
 

@@ -42,13 +42,13 @@ proc distance {x1 y1 x2 y2} {
   return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($::dbu)}]
 }
 
-# Every SRAM's clock comes from a region clock gate, and the tree below that
-# gate already reaches the macros later than the registers that drive them.
-# Each SRAM therefore gets its own copy of its gate, with the same enable,
-# placed beside its clock pin and fed from the ungated tree through a buffer
-# at a tap, which drives the long wire (up to 190 um, about 150 ps on M5).
-# The tap is chosen by trial among the tree pins whose estimate lies nearest
-# the target, about 50 ps ahead of the registers that drive the macro.
+# A region's tree reaches the macros later than the registers that drive
+# them, so every SRAM has its own copy of its region's gate, with the same
+# enable, in its RTL wrapper. The gate is placed beside the clock pin and fed
+# from the ungated tree through a buffer at a tap, which drives the long wire
+# (up to 190 um, about 150 ps on M5). The tap is chosen by trial among the
+# tree pins whose estimate lies nearest the target, about 50 ps ahead of the
+# registers that drive the macro.
 set macro_offset 50.0
 set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
@@ -106,28 +106,22 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set macro [$inst getName]
   set root [[odb::dbStringProperty_find $inst fce_clock_root] getValue]
-  set gate [[[$block findNet $root] getFirstOutput] getInst]
-  if {![string match ICG* [[$gate getMaster] getName]]} {
+  set pin_net [$block findNet $root]
+  set macro_gate [[$pin_net getFirstOutput] getInst]
+  if {![string match ICG* [[$macro_gate getMaster] getName]]} {
     error "$macro: $root is not driven by a clock gate"
   }
-  set tree_root [[[$gate findITerm CLK] getNet] getName]
-  while {[set driver [[$block findNet $tree_root] getFirstOutput]] ne "NULL"
-         && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set tree_root [[[[$driver getInst] findITerm A] getNet] getName]
-  }
+  set tree_root [[[$block findBTerm core_clk] getNet] getName]
   set target [expr {[driver_mean $macro] - $macro_offset}]
 
+  # The gate drives one pin beside it, and the tap buffer the long wire.
+  $macro_gate swapMaster $gate_master
   set tap_buffer [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
-  set macro_gate [odb::dbInst_create $block $gate_master sram_clock_gate_$index]
   set long_net [odb::dbNet_create $block sram_clock_long_$index]
-  set pin_net [odb::dbNet_create $block sram_clock_$index]
   $long_net setSigType CLOCK
   $pin_net setSigType CLOCK
   [$tap_buffer findITerm Y] connect $long_net
   [$macro_gate findITerm CLK] connect $long_net
-  [$macro_gate findITerm ENA] connect [[$gate findITerm ENA] getNet]
-  [$macro_gate findITerm SE] connect [[$gate findITerm SE] getNet]
-  [$macro_gate findITerm GCLK] connect $pin_net
   [$inst findITerm clk] connect $pin_net
 
   # The gate stands just outside the macro's pin edge.

@@ -38,6 +38,10 @@ yosys proc
 setattr -set fce_no_scan 1 {fce_reset_sync*/t:$*dff*}
 setattr -set fce_no_scan 1 {fce_sync*/w:meta} {%ci1:+$dff,$sdff,$dffe,$sdffe,$sdffce[Q]} {fce_sync*/t:$*dff*} %i
 
+# Clock gates with equal inputs stay apart: each SRAM has its own copy of
+# its region's gate, which the layout places beside the macro.
+setattr -set keep 1 {fce_clock_gate/t:ICG*}
+
 # Generic synthesis
 synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge

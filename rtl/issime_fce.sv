@@ -351,63 +351,75 @@ module issime_fce
   logic [127:0] hidden_read_data [4];
 
   fce_sram_256x128 u_weight_buf0 (
-    .clk        (region_clk[0]),
-    .read       (weight_read[0]),
-    .read_addr  (weight_read_addr),
-    .write      (weight_write[0]),
-    .write_addr (weight_write_addr),
-    .write_data (weight_write_data),
-    .read_data  (weight_read_data[0])
+    .clk          (core_clk),
+    .clock_enable (region_enable[0]),
+    .scan_en      (scan_en),
+    .read         (weight_read[0]),
+    .read_addr    (weight_read_addr),
+    .write        (weight_write[0]),
+    .write_addr   (weight_write_addr),
+    .write_data   (weight_write_data),
+    .read_data    (weight_read_data[0])
   );
 
   fce_sram_256x128 u_weight_buf1 (
-    .clk        (region_clk[0]),
-    .read       (weight_read[1]),
-    .read_addr  (weight_read_addr),
-    .write      (weight_write[1]),
-    .write_addr (weight_write_addr),
-    .write_data (weight_write_data),
-    .read_data  (weight_read_data[1])
+    .clk          (core_clk),
+    .clock_enable (region_enable[0]),
+    .scan_en      (scan_en),
+    .read         (weight_read[1]),
+    .read_addr    (weight_read_addr),
+    .write        (weight_write[1]),
+    .write_addr   (weight_write_addr),
+    .write_data   (weight_write_data),
+    .read_data    (weight_read_data[1])
   );
 
   fce_sram_256x128 u_hidden_buf0 (
-    .clk        (region_clk[0]),
-    .read       (hidden_read[0]),
-    .read_addr  (hidden_read_addr),
-    .write      (hidden_write[0]),
-    .write_addr (hidden_write_addr),
-    .write_data (hidden_write_data),
-    .read_data  (hidden_read_data[0])
+    .clk          (core_clk),
+    .clock_enable (region_enable[0]),
+    .scan_en      (scan_en),
+    .read         (hidden_read[0]),
+    .read_addr    (hidden_read_addr),
+    .write        (hidden_write[0]),
+    .write_addr   (hidden_write_addr),
+    .write_data   (hidden_write_data),
+    .read_data    (hidden_read_data[0])
   );
 
   fce_sram_256x128 u_hidden_buf1 (
-    .clk        (region_clk[0]),
-    .read       (hidden_read[1]),
-    .read_addr  (hidden_read_addr),
-    .write      (hidden_write[1]),
-    .write_addr (hidden_write_addr),
-    .write_data (hidden_write_data),
-    .read_data  (hidden_read_data[1])
+    .clk          (core_clk),
+    .clock_enable (region_enable[0]),
+    .scan_en      (scan_en),
+    .read         (hidden_read[1]),
+    .read_addr    (hidden_read_addr),
+    .write        (hidden_write[1]),
+    .write_addr   (hidden_write_addr),
+    .write_data   (hidden_write_data),
+    .read_data    (hidden_read_data[1])
   );
 
   fce_sram_256x128 u_hidden_buf2 (
-    .clk        (region_clk[0]),
-    .read       (hidden_read[2]),
-    .read_addr  (hidden_read_addr),
-    .write      (hidden_write[2]),
-    .write_addr (hidden_write_addr),
-    .write_data (hidden_write_data),
-    .read_data  (hidden_read_data[2])
+    .clk          (core_clk),
+    .clock_enable (region_enable[0]),
+    .scan_en      (scan_en),
+    .read         (hidden_read[2]),
+    .read_addr    (hidden_read_addr),
+    .write        (hidden_write[2]),
+    .write_addr   (hidden_write_addr),
+    .write_data   (hidden_write_data),
+    .read_data    (hidden_read_data[2])
   );
 
   fce_sram_256x128 u_hidden_buf3 (
-    .clk        (region_clk[0]),
-    .read       (hidden_read[3]),
-    .read_addr  (hidden_read_addr),
-    .write      (hidden_write[3]),
-    .write_addr (hidden_write_addr),
-    .write_data (hidden_write_data),
-    .read_data  (hidden_read_data[3])
+    .clk          (core_clk),
+    .clock_enable (region_enable[0]),
+    .scan_en      (scan_en),
+    .read         (hidden_read[3]),
+    .read_addr    (hidden_read_addr),
+    .write        (hidden_write[3]),
+    .write_addr   (hidden_write_addr),
+    .write_data   (hidden_write_data),
+    .read_data    (hidden_read_data[3])
   );
 
   // Dot-product array
@@ -549,43 +561,51 @@ module issime_fce
   );
 
   fce_sram_256x256 u_dhidden_buf0 (
-    .clk        (region_clk[1]),
-    .read       (dhidden_read[0][0]),
-    .read_addr  (dhidden_read_addr[0]),
-    .write      (dhidden_write[0][0]),
-    .write_addr (dhidden_write_addr[0]),
-    .write_data (dhidden_write_data[0]),
-    .read_data  (dhidden_read_data[0][0])
+    .clk          (core_clk),
+    .clock_enable (region_enable[1]),
+    .scan_en      (scan_en),
+    .read         (dhidden_read[0][0]),
+    .read_addr    (dhidden_read_addr[0]),
+    .write        (dhidden_write[0][0]),
+    .write_addr   (dhidden_write_addr[0]),
+    .write_data   (dhidden_write_data[0]),
+    .read_data    (dhidden_read_data[0][0])
   );
 
   fce_sram_256x256 u_dhidden_buf1 (
-    .clk        (region_clk[1]),
-    .read       (dhidden_read[0][1]),
-    .read_addr  (dhidden_read_addr[0]),
-    .write      (dhidden_write[0][1]),
-    .write_addr (dhidden_write_addr[0]),
-    .write_data (dhidden_write_data[0]),
-    .read_data  (dhidden_read_data[0][1])
+    .clk          (core_clk),
+    .clock_enable (region_enable[1]),
+    .scan_en      (scan_en),
+    .read         (dhidden_read[0][1]),
+    .read_addr    (dhidden_read_addr[0]),
+    .write        (dhidden_write[0][1]),
+    .write_addr   (dhidden_write_addr[0]),
+    .write_data   (dhidden_write_data[0]),
+    .read_data    (dhidden_read_data[0][1])
   );
 
   fce_sram_256x256 u_dhidden_buf2 (
-    .clk        (region_clk[2]),
-    .read       (dhidden_read[1][0]),
-    .read_addr  (dhidden_read_addr[1]),
-    .write      (dhidden_write[1][0]),
-    .write_addr (dhidden_write_addr[1]),
-    .write_data (dhidden_write_data[1]),
-    .read_data  (dhidden_read_data[1][0])
+    .clk          (core_clk),
+    .clock_enable (region_enable[2]),
+    .scan_en      (scan_en),
+    .read         (dhidden_read[1][0]),
+    .read_addr    (dhidden_read_addr[1]),
+    .write        (dhidden_write[1][0]),
+    .write_addr   (dhidden_write_addr[1]),
+    .write_data   (dhidden_write_data[1]),
+    .read_data    (dhidden_read_data[1][0])
   );
 
   fce_sram_256x256 u_dhidden_buf3 (
-    .clk        (region_clk[2]),
-    .read       (dhidden_read[1][1]),
-    .read_addr  (dhidden_read_addr[1]),
-    .write      (dhidden_write[1][1]),
-    .write_addr (dhidden_write_addr[1]),
-    .write_data (dhidden_write_data[1]),
-    .read_data  (dhidden_read_data[1][1])
+    .clk          (core_clk),
+    .clock_enable (region_enable[2]),
+    .scan_en      (scan_en),
+    .read         (dhidden_read[1][1]),
+    .read_addr    (dhidden_read_addr[1]),
+    .write        (dhidden_write[1][1]),
+    .write_addr   (dhidden_write_addr[1]),
+    .write_data   (dhidden_write_data[1]),
+    .read_data    (dhidden_read_data[1][1])
   );
 
   // Outputs
