@@ -153,6 +153,11 @@ Changes after the freeze:
        group-sum adder's input
      - r4 after the clock tree: worst setup -130.8 ps, from
        ``group_b_active`` through the select into the adder
+   * - fad57b9
+     - Each SRAM wrapper holds its own copy of its region's clock gate,
+       which the layout places beside the macro's clock pin
+     - r3 sign-off, equiv: the ten SRAM clock pins differed, because the
+       flow added those gate copies after synthesis
 
 The die is two SRAMs tall with a 24 um gap, and its width follows the area,
 so the outline is 1.78:1 where the specification asks for about 1.6:1. A
