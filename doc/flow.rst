@@ -155,13 +155,17 @@ chain.
 SDFH has only an inverted output, so a chain with an odd number of
 flip-flops inverts.
 
-Global placement removes the synthesis buffers and places for timing and
-routability at a target density of 0.62. Its timing passes weight the nets by
+Global placement removes the synthesis buffers and places for timing at a
+target density of 0.62. Its routability mode is off: on r3 it inflated 0.36%
+of the cell area and reverted, and on r4 the placement diverged after that
+revert. Its timing passes weight the nets by
 a virtual repair and keep none of its buffers. The place stage then puts a
 buffer at every port and a tie cell at every constant load, repairs slew,
 capacitance and long wires with a 10% margin, and legalizes. Both modes hold
-``scan_en`` and ``scan_mode`` constant, so OpenSTA sees no slew on them, and
-they are buffered and repaired with the case analysis lifted. The stage
+``scan_en`` and ``scan_mode`` constant, and the functional mode ``scan_in``,
+so OpenSTA sees no slew on them and ``buffer_ports`` skips them. They are
+buffered and repaired with the case analysis lifted, here and again after
+global routing. The stage
 reports setup at SS in functional mode, with the derates and uncertainty of
 the constraints and ideal clocks.
 
@@ -170,10 +174,12 @@ with LVT buffers, through the three levels of clock gates. Clock wires are
 estimated on M5 (19 ohm/um), where the tree is routed, rather than with the
 platform's 51 ohm/um. The tree builder would put the SRAMs on a tree of their
 own, clocked well ahead of the registers, so their clock pins are taken off
-before it runs. The ``sram_clocks`` stage then gives each SRAM its own copy of
-its region clock gate, with the same enable, beside its clock pin. The copy
-is fed from the ungated tree by a buffer at a tap, which drives the long wire
-to the pin. The tap is chosen by trial, so that the macro is clocked about
+before it runs. Each SRAM wrapper holds its own copy of its region's
+clock gate, with the same enable, and synthesis keeps the copies apart from
+the region gates. The copy and the pin come off the tree as well. The
+``sram_clocks`` stage then places the copy beside the clock pin, resized to
+ICGx4, and feeds it from the ungated tree by a buffer at a tap, which drives
+the long wire to the gate. The tap is chosen by trial, so that the macro is clocked about
 50 ps ahead of the registers that drive its inputs (specification, section
 Power plan). ``sram_clocks.txt`` lists each macro's arrival against those
 registers at SS.
@@ -196,8 +202,13 @@ their cells stay empty.
 ``flow/eco.tcl`` is a timing ECO on the routed database: it reads the SPEF
 that ``flow/extract.tcl`` writes in a session of its own (extraction drops
 the router's patches from the database it runs on), repairs setup and hold,
-legalizes only new and resized cells, and routes again the nets on them. It
-is not yet part of the chain from ``drt`` to ``final``. ``drt`` also writes
+legalizes only new and resized cells, and routes again the nets on them.
+Setup is repaired by sizing and Vt swaps only, because rebuffering builds its
+trees from global routes, which a routed database read from disk lacks
+(RSZ-0074). ``final`` takes the ECO's database, or the router's with
+``ROUTED_STAGE=drt``. The ECO's detailed route reads the whole design and
+needs about as much memory as the first route (over 30 GB), so nothing
+large may run beside it. ``drt`` also writes
 ``drt_unchecked.odb`` right after routing, outside make's targets, so that a
 failing check at the end of the stage does not cost the routing.
 
