@@ -8,8 +8,8 @@ derates. Up to placement the clocks are ideal. Rows marked "repaired" are
 after the ``place_repair`` stage. r3 rows after the clock tree use propagated
 clocks, placement estimates after the tree and global-route parasitics at
 global route. Cells count standard cells with the 7,630 taps, and without
-fill. r3 routed without violations, but its stage stopped before saving the
-database, so no extracted figure exists yet.
+fill. The r3 final row comes from the whole sign-off run on the database
+before the ECO, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -105,13 +105,46 @@ database, so no extracted figure exists yet.
      - n/a
    * - r3
      - 3f80f19
-     - detailed route, not saved
-     - not extracted
-     - not extracted
-     - not extracted
+     - final, before the ECO, extracted (sign-off)
+     - -13.8
+     - -0.080
+     - -66 ps
      - 0
-     - 0 router violations
-     - 100,091
+     - 0 router violations, DRC pass
+     - 92,461
+     - 12,729
+     - 56.1%
+   * - r4
+     - fcc81ba
+     - placement, repaired
+     - -2.8
+     - -0.011
+     - not run
+     - not routed
+     - not routed
+     - 91,042
+     - 11,992
+     - 54.5%
+   * - r4
+     - fcc81ba
+     - clock tree, repaired
+     - +0.2
+     - 0
+     - +3.6 ps
+     - not routed
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+   * - r4
+     - fcc81ba
+     - global route, repaired
+     - -0.6
+     - -0.001
+     - -29 ps
+     - 0
+     - not routed
+     - n/a
      - n/a
      - n/a
 
@@ -172,5 +205,8 @@ Records
   LANES, and the paths that set the next RTL changes.
 - ``r2_place.rst``: placement after the RTL changes that r1 called for, and
   setup repair at placement.
-- ``r3_route.rst``: the first pass from clock tree to routing, with the SRAM
-  clock tries, hold after the tree and what stopped or slowed the stages.
+- ``r3_route.rst``: the first pass from clock tree to GDS, with the SRAM
+  clock tries, hold after the tree, the whole sign-off run, the own checks
+  and the ECO.
+- ``r4_grt.rst``: the frozen RTL with its power gating and the stitching by
+  clock branch, to global route.
