@@ -190,7 +190,18 @@ setup by sizing and Vt swaps only. It then met setup with 11 Vt swaps
 (-13.8 to +0.5 ps) and hold with 1,240 hold buffers at 853 endpoints (-66 to
 +3.0 ps, 0.3% of the area). Its detailed route was killed by the kernel at
 31 GB while the sign-off run held the rest of the memory, and was run again
-alone (see the run table for its result).
+alone on 8 threads. That route is a pass over the whole die, not over the
+touched nets: its first iteration took 52 minutes and 37 GB and left 4,802
+violations where the 1,240 hold buffers had gone into routed rows::
+
+   [INFO DRT-0199]   Number of violations = 4802.
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+It was stopped there for time, so the ECO has no routed result. Hold
+buffers by the thousand are too many for an ECO on this block: hold has to
+be met before detailed routing, at global route with a margin that covers
+the step to extracted parasitics, so that the ECO is left with tens of
+cells.
 
 Next
 ----
