@@ -15,10 +15,8 @@ report_worst_slack -max > $timing
 report_worst_slack -min >> $timing
 report_tns >> $timing
 
-# Slew and capacitance, then setup. Each round moves cells, so their nets
-# are routed again. Hold repair under global-route parasitics reroutes every
-# net it touches and ran for over 20 minutes without an end, so the hold
-# misses that routing shows are left to the ECO on extracted parasitics.
+# Slew and capacitance, then setup, then hold. Each round moves cells, so
+# their nets are routed again.
 # The scan enable nets are repaired too, with their case analysis lifted as
 # at placement: on r3 the SE pins of the SRAM gate copies, added after
 # placement, reached 870 ps of slew at SS (limit 320).
@@ -31,6 +29,16 @@ global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -max_utilization 75
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# Hold at SS and FF. Since the chains are stitched by clock branch, r4 had
+# 174 endpoints below zero here (r3: 1,174, most on SI pins), so the repair
+# is short. Routing the 1,240 hold buffers of r3's ECO took a pass over the
+# whole die, so hold is met before detailed routing.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 5 -max_utilization 75 -max_buffer_percent 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
