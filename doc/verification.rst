@@ -13,7 +13,7 @@ mutants. CI runs these checks on every change.
 Surviving mutants
 -----------------
 
-On RTL c1f44d3, and again on fcc81ba, the bench caught 28 of 30 mutants of the full draw and 17 of
+On RTL c1f44d3, and again on fcc81ba and fad57b9, the bench caught 28 of 30 mutants of the full draw and 17 of
 20 of the control draw, over both bars (26 and 14).
 The sign-off command's proof gave up on the five survivors. Each was then
 built by hand and run beside the design through the twelve runs and a sweep

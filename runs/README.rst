@@ -136,6 +136,28 @@ before the ECO, with extracted parasitics.
      - n/a
      - n/a
      - n/a
+   * - r5
+     - fad57b9
+     - placement, repaired
+     - -5.0
+     - -0.055
+     - not run
+     - not routed
+     - not routed
+     - 90,137
+     - n/a
+     - 54.3%
+   * - r5
+     - fad57b9
+     - clock tree, repaired
+     - -0.8
+     - -0.002
+     - +4.7 ps
+     - not routed
+     - not routed
+     - n/a
+     - n/a
+     - n/a
    * - r4
      - fcc81ba
      - global route, repaired
@@ -209,4 +231,4 @@ Records
   clock tries, hold after the tree, the whole sign-off run, the own checks
   and the ECO.
 - ``r4_grt.rst``: the frozen RTL with its power gating and the stitching by
-  clock branch, to global route.
+  clock branch, to global route, and r5, whose SRAM gates come from the RTL.

@@ -122,6 +122,19 @@ threads.
      - 0
      - 0
 
+r5
+--
+
+r5 is the same flow on RTL fad57b9, whose SRAM wrappers hold their own gate
+copies, with hold repair back in the global-route stage. Synthesis gave
+83,822 cells. After the tree and ``cts_repair``, setup was -0.8 ps (TNS
+-1.5 ps) and hold +4.7 ps with 743 hold buffers at 652 endpoints, 21 of them
+on the way to SRAM inputs. The SRAM clocks came out 33 to 53 ps early, now
+from the wrappers' gates::
+
+   u_hidden_buf3.u_macro    delaynet_17_core_clk      432.3     379.0      53.3     132.0
+   u_weight_buf0.u_macro    delaynet_22_core_clk      423.3     390.2      33.1     155.7
+
 Not run
 -------
 
