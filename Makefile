@@ -140,8 +140,14 @@ $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place_repair.odb FORCE
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs | $(FAST_CELL_LIBS)
 	$(call run_openroad,cts)
 
-$(BUILD_DIR)/sram_clocks.inputs: $(BUILD_DIR)/cts.odb FORCE
-	$(call record_inputs,$(BUILD_DIR)/cts.odb flow/sram_clocks.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+$(BUILD_DIR)/tree_fix.inputs: $(BUILD_DIR)/cts.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/cts.odb flow/tree_fix.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+
+$(BUILD_DIR)/tree_fix.odb: $(BUILD_DIR)/tree_fix.inputs
+	$(call run_openroad,tree_fix)
+
+$(BUILD_DIR)/sram_clocks.inputs: $(BUILD_DIR)/tree_fix.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/tree_fix.odb flow/sram_clocks.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
 
 $(BUILD_DIR)/sram_clocks.odb: $(BUILD_DIR)/sram_clocks.inputs
 	$(call run_openroad,sram_clocks)
@@ -277,7 +283,7 @@ $(BUILD_DIR)/reports/route.png: $(BUILD_DIR)/final.odb flow/route_image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -no_init flow/route_image.tcl > $(BUILD_DIR)/logs/route_image.log 2>&1
 	@test -s $@ || { tail -n 20 $(BUILD_DIR)/logs/route_image.log; exit 1; }
 
-.PHONY: synth floorplan tapcell pdn scan global_place stitch place place_repair cts sram_clocks cts_repair grt drt eco final gds views check-floorplan ci-flow clean
+.PHONY: synth floorplan tapcell pdn scan global_place stitch place place_repair cts tree_fix sram_clocks cts_repair grt drt eco final gds views check-floorplan ci-flow clean
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 tapcell: $(BUILD_DIR)/tapcell.odb
@@ -288,6 +294,7 @@ stitch: $(BUILD_DIR)/stitch.odb
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/reports/place.png
 place_repair: $(BUILD_DIR)/place_repair.odb
 cts: $(BUILD_DIR)/cts.odb
+tree_fix: $(BUILD_DIR)/tree_fix.odb
 sram_clocks: $(BUILD_DIR)/sram_clocks.odb
 cts_repair: $(BUILD_DIR)/cts_repair.odb
 grt: $(BUILD_DIR)/grt.odb

@@ -90,6 +90,10 @@ Stages
      - ``flow/cts.tcl``
      - ``cts.odb``
      - ``cts_timing.txt``
+   * - ``tree_fix``
+     - ``flow/tree_fix.tcl``, ``scripts/port_registers.tcl``
+     - ``tree_fix.odb``
+     - ``tree_fix.txt``, ``tree_fix_timing.txt``
    * - ``sram_clocks``
      - ``flow/sram_clocks.tcl``
      - ``sram_clocks.odb``
@@ -176,8 +180,20 @@ platform's 51 ohm/um. The tree builder would put the SRAMs on a tree of their
 own, clocked well ahead of the registers, so their clock pins are taken off
 before it runs. Each SRAM wrapper holds its own copy of its region's
 clock gate, with the same enable, and synthesis keeps the copies apart from
-the region gates. The copy and the pin come off the tree as well. The
-``sram_clocks`` stage then places the copy beside the clock pin, resized to
+the region gates. The copy and the pin come off the tree as well.
+
+The ``tree_fix`` stage moves a few registers within the built tree, each
+onto a leaf net of its own gating branch, so that no enable changes. A
+register that the tree builder left on an upper tree net, whose long wire
+gave r3 the worst clock slew (236 ps at TT against 60), goes to the nearest
+leaf. A port flip-flop further than 40 ps from its clock's target, midway
+between the mean of all registers and the mean of the port registers, goes
+to the leaf whose arrival lies nearest the target, chosen by trial among the
+leaves within 40 um. The port registers are found as the port clock check
+finds them (``scripts/port_registers.tcl``). ``tree_fix.txt`` lists each
+move with its arrival before and after at SS.
+
+The ``sram_clocks`` stage then places the copy beside the clock pin, resized to
 ICGx4, and feeds it from the ungated tree by a buffer at a tap, which drives
 the long wire to the gate. The tap is chosen by trial, so that the macro is clocked about
 50 ps ahead of the registers that drive its inputs (specification, section

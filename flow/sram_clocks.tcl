@@ -2,7 +2,7 @@
 set ::corners {slow}
 set ::clock_tree_built 1
 source flow/common.tcl
-load_checkpoint cts
+load_checkpoint tree_fix
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
