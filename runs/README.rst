@@ -7,9 +7,11 @@ are at the slow corner (SS, 0.63 V, 100 C) and hold figures at SS and FF, in
 derates. Up to placement the clocks are ideal. Rows marked "repaired" are
 after the ``place_repair`` stage. r3 rows after the clock tree use propagated
 clocks, placement estimates after the tree and global-route parasitics at
-global route. Cells count standard cells with the 7,630 taps, and without
-fill. The r3 final row comes from the whole sign-off run on the database
-before the ECO, with extracted parasitics.
+global route, and so do r4 to r6. Cells count standard cells with the 7,630
+taps, and without fill, unless a row says otherwise. The r3 and r6 final
+rows come from the whole sign-off run on the router's database (before the
+ECO), with extracted parasitics; their hold column is the worst of SS and
+FF.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +171,50 @@ before the ECO, with extracted parasitics.
      - n/a
      - n/a
      - n/a
+   * - r6
+     - fad57b9
+     - placement, repaired
+     - -5.0
+     - -0.055
+     - not run
+     - not routed
+     - not routed
+     - 90,137
+     - 11,877
+     - 54.3%
+   * - r6
+     - fad57b9
+     - clock tree, ``tree_fix``, repaired
+     - -0.5
+     - -0.001
+     - +4.7 ps
+     - not routed
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+   * - r6
+     - fad57b9
+     - global route, repaired
+     - -4.3
+     - -0.014
+     - +4.0 ps
+     - 0
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+   * - r6
+     - fad57b9
+     - final from the router's database, extracted (sign-off)
+     - -9.9
+     - -0.044
+     - -5.4 ps (func), -83 ps (shift, scan_in)
+     - 0
+     - 0 router violations, DRC pass
+     - 87,955 without taps
+     - 12,328
+     - 55.5%
 
 RTL freeze
 ----------
@@ -232,3 +278,5 @@ Records
   and the ECO.
 - ``r4_grt.rst``: the frozen RTL with its power gating and the stitching by
   clock branch, to global route, and r5, whose SRAM gates come from the RTL.
+- ``r6_route.rst``: RTL fad57b9 from synthesis to GDS with the ``tree_fix``
+  stage, the ECO that the router stopped, and the whole sign-off run.
