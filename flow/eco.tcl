@@ -47,41 +47,12 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $changed] cells added or resized"
 
-# The wires of every net on a changed cell are routed again, and those of
-# the cells beside them: a new or wider neighbour can take a pin's access
-# points, and on r6 the router then stopped in its third pass with DRT-1231
-# on the SE pin of a flop that the ECO had not touched.
-set dbu [$block getDbUnitsPerMicron]
-set margin [expr {2 * $dbu}]
-set boxes {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-}
-set neighbours {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
-  foreach near $boxes {
-    lassign $near nx0 ny0 nx1 ny1
-    if {$x1 >= $nx0 && $x0 <= $nx1 && $y1 >= $ny0 && $y0 <= $ny1} {
-      lappend neighbours $inst
-      break
-    }
-  }
-}
-puts "ECO: [llength $neighbours] cells within 2 um of a changed cell, the changed ones included"
-
+# The wires of every net on a changed cell are routed again.
 set nets {}
-foreach inst $neighbours {
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets [$net getName] $net
     }
   }
