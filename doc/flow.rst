@@ -218,10 +218,11 @@ their cells stay empty.
 ``flow/eco.tcl`` is a timing ECO on the routed database: it reads the SPEF
 that ``flow/extract.tcl`` writes in a session of its own (extraction drops
 the router's patches from the database it runs on), repairs setup and hold,
-legalizes only new and resized cells, and routes again the nets on them
-and on every cell within 2 um of them, since on r6 a pin beside a changed
-cell lost its access points and stopped the router (DRT-1231). That wider
-rip-up has not been run yet.
+legalizes only new and resized cells, and routes again the nets on them.
+On r6 its detailed route stopped in the third pass with DRT-1231 on a pin
+beside the changes; routing again the nets of every cell within 2 um of
+each change as well made its first pass worse (9,463 violations against
+632) and was taken out again.
 Setup is repaired by sizing and Vt swaps only, because rebuffering builds its
 trees from global routes, which a routed database read from disk lacks
 (RSZ-0074). ``final`` takes the ECO's database, or the router's with

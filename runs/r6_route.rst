@@ -73,8 +73,14 @@ third with DRT-1231 on a pin that the ECO had not touched::
    [ERROR DRT-1231] Pin u_lane_group_a.g_lane\[2\].u_add.mid_exp\[4\]$_DFF_P_/SE does not have access point
 
 The routed database without the ECO (``ROUTED_STAGE=drt``) went on to
-final, GDS and the sign-off run. The ECO needs the wires of the nets around
-the changed cells destroyed as well before it routes again.
+final, GDS and the sign-off run.
+
+After the sign-off run the ECO was tried again with the wires of every net
+on the cells within 2 um of each changed cell destroyed as well (4,071
+cells). Its first pass took 15 minutes and left 9,463 violations, against
+632 without the wider rip-up, so it was stopped and the change taken out
+of ``flow/eco.tcl``. The next try is narrower: destroy only the wires of the
+net whose pin the router names in DRT-1231, and route again.
 
 Final and sign-off
 ------------------
