@@ -19,6 +19,13 @@ repair_timing -setup -skip_pin_swap -max_utilization 72
 # are timed and repaired for hold here along with the functional ones, though
 # the functional constraints hold scan_en at 0.
 repair_timing -hold -hold_margin 5 -max_utilization 75 -max_buffer_percent 20
+
+# Hold in scan shift from scan_in and the reset ports, which the functional
+# constraints leave unchecked
+source flow/shift_hold.tcl
+set shift_report [report_file cts_repair_shift_hold.txt]
+file delete $shift_report
+set shift_cells [repair_shift_port_hold 10 $shift_report]
 detailed_placement
 check_placement -verbose
 
@@ -49,7 +56,8 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_cl
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1 >> $timing
 report_checks -path_delay max -group_path_count 30 -sort_by_slack -format end >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-puts "cells added by repair: $added, on the way to SRAM inputs: [dict size $hold_cells]"
+puts "cells added by repair: $added, on the way to SRAM inputs: [dict size $hold_cells], behind ports for shift hold: [llength $shift_cells]"
+puts [exec cat $shift_report]
 puts [exec head -n 20 $timing]
 
 connect_supplies

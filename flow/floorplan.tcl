@@ -52,12 +52,18 @@ lassign [master_size [lindex $hidden_buffers 0]] narrow_width macro_height
 lassign [master_size [lindex $dhidden_buffers 0]] wide_width
 
 # Outline
-# The die is two macros tall and the width follows the synthesized area at
-# the starting utilization.
+# The area is fixed at RTL freeze: synthesis of the frozen RTL (c1f44d3) gave
+# an L of 57,935.7 um2 at the starting utilization of 52%. The shape is the
+# specification's: a rectangle of about 1.6:1 with the northeast notch of 35%
+# of the width and 40% of the height, and a die bounding box of at most
+# 69,000 um2. The L that the current netlist would need is printed beside it.
 set utilization 0.52
+set frozen_l_area 57935.7
+set aspect 1.6
+set aspect_band {1.57 1.63}
+set max_die_area 69000.0
 set notch_width_share 0.35
 set notch_height_share 0.40
-set stack_gap 24.0
 set strip_width 18.0
 set halo 2.0
 set min_row_width 14.0
@@ -74,19 +80,24 @@ proc on_grid {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
-# The core is two macros tall. Its top macros sit flush with the top row and
-# their M4 pins need a track. 712 rows (192.24 um) put them 108.24 um above
-# the bottom ones, on both grids. The core stands 2.16 um inside the south
-# and north die edges, so that the outer rails of the first and last rows
-# can take vias to the straps, and 2.16 um keeps rows and pins on track.
-set core_height [expr {ceil((2 * $macro_height + $stack_gap) / $row_height) * $row_height}]
+# The core stands 2.16 um inside the south and north die edges, so that the
+# outer rails of the first and last rows can take vias to the straps, and
+# 2.16 um keeps rows and pins on track. Its height solves
+#   (1 - 0.35 x 0.40) x aspect x (height + 2 x 2.16) x height = frozen L
+# and is rounded to 16 rows (4.32 um), the common step of the rows (0.27 um)
+# and the M4 tracks (0.048 um), so that the top macros, flush with the top
+# row, keep their M4 pins on track.
 set core_margin 2.16
+set l_share [expr {1.0 - $notch_width_share * $notch_height_share}]
+set quadratic_b [expr {2.0 * $core_margin}]
+set quadratic_c [expr {-$frozen_l_area / ($l_share * $aspect)}]
+set solved_height [expr {(-$quadratic_b + sqrt($quadratic_b * $quadratic_b - 4.0 * $quadratic_c)) / 2.0}]
+set row_step [expr {16 * $row_height}]
+set core_height [expr {round($solved_height / $row_step) * $row_step}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-# The width is fixed at RTL freeze: synthesis of the frozen RTL (c1f44d3)
-# gave 350.460 um at the starting utilization. The width that the current
-# netlist would give is printed beside it.
-set derived_width [expr {$l_area_target / ($core_height * (1.0 - $notch_width_share * $notch_height_share))}]
-set core_width 350.460
+set core_width [expr {$aspect * $die_height}]
+set derived_width [expr {$l_area_target / ($core_height * $l_share)}]
+set stack_gap [expr {$core_height - 2 * $macro_height}]
 
 # East leg: dHidden 2 under the notch edge, dHidden 3 beside the output strip
 set dhidden3_x [expr {floor(($core_width - $strip_width - $wide_width) / $site_width) * $site_width}]
@@ -118,11 +129,19 @@ foreach {name width} [list A $channel_a B $channel_b S $channel_s C $channel_c s
 }
 
 set l_area [expr {$core_width * $core_height - ($core_width - $notch_x) * ($core_top - $notch_y)}]
+set die_ratio [expr {$die_width / $die_height}]
+set die_area [expr {$die_width * $die_height}]
+if {$die_ratio < [lindex $aspect_band 0] || $die_ratio > [lindex $aspect_band 1]} {
+  error [format "the die is %.3f x %.3f um, %.3f:1, outside %s to %s" $die_width $die_height $die_ratio {*}$aspect_band]
+}
+if {$die_area > $max_die_area} {
+  error [format "the die's bounding box is %.1f um2, over %.0f" $die_area $max_die_area]
+}
 set outline [open [report_file floorplan_outline.txt] w]
 puts $outline [format "cell area           %10.1f um2" $cell_area]
 puts $outline [format "macro area          %10.1f um2" $macro_area]
-puts $outline [format "die                 %10.3f x %.3f um (%.2f:1), frozen" $die_width $die_height [expr {$die_width / $die_height}]]
-puts $outline [format "width at 52%%        %10.3f um from this netlist" $derived_width]
+puts $outline [format "die                 %10.3f x %.3f um (%.3f:1), %.1f um2" $die_width $die_height $die_ratio $die_area]
+puts $outline [format "width at 52%%        %10.3f um from this netlist at this height" $derived_width]
 puts $outline [format "core                %10.3f x %.3f um at y = %.3f um" $core_width $core_height $core_margin]
 puts $outline [format "notch               x > %.3f um, y > %.3f um (%.3f x %.3f um of the core)" \
   $notch_x $notch_y [expr {$core_width - $notch_x}] [expr {$core_top - $notch_y}]]

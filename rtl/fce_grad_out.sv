@@ -327,11 +327,15 @@ module fce_grad_out
   // Output register
   // Unlike the other gates of the block, the output gates of the two streams
   // take their enable straight from the ready port, because the ready is not
-  // known a cycle early. grad_tready then meets one enable pin instead of 258
-  // mux selects.
+  // known a cycle early. grad_tready then meets one enable pin per slice of
+  // 16 or 18 output registers instead of 258 mux selects. The register is
+  // gated in slices, each gate beside its own registers, so that a gate's
+  // clock pin is not a tree's depth ahead of the registers that it serves:
+  // that pin captures from the ready port and takes its budget.
+  localparam int SLICE = 16;
+
   logic         output_pending;
   logic         output_enable;
-  logic         output_clk;
   logic [257:0] output_beat;
 
   always_ff @(posedge core_clk) begin
@@ -339,13 +343,6 @@ module fce_grad_out
   end
 
   assign output_enable = output_pending && take_next;
-
-  fce_clock_gate u_output_gate (
-    .clk         (core_clk),
-    .enable      (output_enable),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
 
   // Each quarter of the output register keeps its own copy of the read
   // pointer and the ring count, so that its selects stay beside it along the
@@ -377,11 +374,26 @@ module fce_grad_out
 
     assign group_empty[group] = count == 2'd0;
 
-    always_ff @(posedge output_clk) begin
-      if (group_empty[group]) begin
-        part <= staged_beat[LOW +: WIDTH];
-      end else begin
-        part <= entry[read_pointer][LOW +: WIDTH];
+    logic [WIDTH-1:0] part_next;
+
+    assign part_next = group_empty[group] ? staged_beat[LOW +: WIDTH] : entry[read_pointer][LOW +: WIDTH];
+
+    // Slices of 16 registers, the last taking the remainder (18 in group 3)
+    for (genvar slice = 0; slice < WIDTH / SLICE; slice++) begin : g_slice
+      localparam int SLICE_LOW = SLICE * slice;
+      localparam int SLICE_WIDTH = slice == WIDTH / SLICE - 1 ? WIDTH - SLICE_LOW : SLICE;
+
+      logic output_clk;
+
+      fce_clock_gate u_output_gate (
+        .clk         (core_clk),
+        .enable      (output_enable),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+      );
+
+      always_ff @(posedge output_clk) begin
+        part[SLICE_LOW +: SLICE_WIDTH] <= part_next[SLICE_LOW +: SLICE_WIDTH];
       end
     end
 

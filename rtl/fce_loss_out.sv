@@ -138,11 +138,16 @@ module fce_loss_out (
   // Output register
   // Unlike the other gates of the block, the output gates of the two streams
   // take their enable straight from the ready port, because the ready is not
-  // known a cycle early. loss_ready then meets one enable pin instead of 64
-  // mux selects.
+  // known a cycle early. loss_ready then meets one enable pin per slice of 16
+  // output registers instead of 64 mux selects. The register is gated in
+  // slices, each gate beside its own registers, so that a gate's clock pin
+  // is not a tree's depth ahead of the registers that it serves: that pin
+  // captures from the ready port and takes its budget.
+  localparam int SLICE = 16;
+
   logic        output_pending;
   logic        output_enable;
-  logic        output_clk;
+  logic [63:0] output_next;
 
   always_ff @(posedge core_clk) begin
     output_pending <= !ring_empty || expecting || stats_finish || reset;
@@ -150,15 +155,21 @@ module fce_loss_out (
 
   assign output_enable = output_pending && take_next;
 
-  fce_clock_gate u_output_gate (
-    .clk         (core_clk),
-    .enable      (output_enable),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
+  assign output_next = ring_empty ? stats_loss_word : entry[read_pointer];
 
-  always_ff @(posedge output_clk) begin
-    loss_data <= ring_empty ? stats_loss_word : entry[read_pointer];
+  for (genvar slice = 0; slice < 64 / SLICE; slice++) begin : g_slice
+    logic output_clk;
+
+    fce_clock_gate u_output_gate (
+      .clk         (core_clk),
+      .enable      (output_enable),
+      .test_enable (scan_en),
+      .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+      loss_data[SLICE * slice +: SLICE] <= output_next[SLICE * slice +: SLICE];
+    end
   end
 
   assign busy = loss_valid || !ring_empty;

@@ -42,6 +42,40 @@ set halo [property fce_halo]
 set notch [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] [$die xMax] [$die yMax]]
 set tolerance [expr {round(0.06 * $dbu)}]
 
+# Outline: the specification's shape, at the area fixed at RTL freeze
+set aspect_band {1.57 1.63}
+set max_die_area 69000.0
+set notch_shares {0.35 0.40}
+set share_tolerance 0.01
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set die_ratio [expr {$die_width / $die_height}]
+set die_area [expr {$die_width * $die_height}]
+set notch_width_share [expr {([um [$core xMax]] - $notch_x) / [um [$core dx]]}]
+set notch_height_share [expr {([um [$core yMax]] - $notch_y) / [um [$core dy]]}]
+set outline [format "die %.3f x %.3f um, %.3f:1, %.1f um2; notch %.1f%% of the width and %.1f%% of the height" \
+  $die_width $die_height $die_ratio $die_area [expr {100 * $notch_width_share}] [expr {100 * $notch_height_share}]]
+set bad {}
+if {$die_ratio < [lindex $aspect_band 0] || $die_ratio > [lindex $aspect_band 1]} {
+  lappend bad "width over height outside [lindex $aspect_band 0] to [lindex $aspect_band 1]"
+}
+if {$die_area > $max_die_area} {
+  lappend bad [format "bounding box over %.0f um2" $max_die_area]
+}
+foreach share [list $notch_width_share $notch_height_share] planned $notch_shares what {width height} {
+  if {abs($share - $planned) > $share_tolerance} {
+    lappend bad [format "notch %s share off %.0f%% by more than %.0f points" $what [expr {100 * $planned}] [expr {100 * $share_tolerance}]]
+  }
+}
+if {[$die xMin] != 0 || [$die yMin] != 0 || [$core xMax] != [$die xMax] || [$core xMin] != [$die xMin]} {
+  lappend bad "the core does not span the die's width from the origin"
+}
+if {[llength $bad]} {
+  fail "$outline: [join $bad {; }]"
+} else {
+  pass $outline
+}
+
 # Cells are judged only once legalized
 set stage [odb::dbStringProperty_find $block fce_stage]
 set legal [expr {$stage ne "NULL" && [$stage getValue] eq "place"}]

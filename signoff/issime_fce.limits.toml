@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 48,000 cells; this ceiling allows for synthesis settings
+# ceiling at synthesis: twice the specification's estimate of about 48,000 cells; the
+# planned size is corrected to about 84,000 cells at 8 lanes, which it holds
 cells = 96000
 
 [limits]
@@ -95,3 +96,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_row_cycles"
 max = 4096
+
+# outline fixed at RTL freeze: 52% starting utilization of the frozen netlist's L,
+# bounding box of the die (the notch included), shaped about 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 69000
