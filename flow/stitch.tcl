@@ -135,13 +135,25 @@ proc chain_loops {members chains} {
   return $result
 }
 
+# Beyond this many loops in a chain, the loops are linked greedily: the
+# exact order's table grows as 2^loops, and a chain with the 20 output
+# register slices, each a branch of its own, held 23 loops, which ran the
+# stage out of memory.
+set max_exact_loops 12
+
 # The loops of a chain in the order and direction that need the least wire
 # from scan_in to scan_out, so that the chain starts and ends as near the
-# scan pins as its loops allow. A chain has a few loops, so every order is
-# tried by dynamic programming over the sets of loops already passed.
+# scan pins as its loops allow. A chain of up to max_exact_loops loops has
+# every order tried by dynamic programming over the sets of loops already
+# passed; a longer one takes, from scan_in on, the nearest loop end next.
 proc link_loops {loops start end} {
   set count [llength $loops]
   set ends [lmap loop $loops {list [lindex $loop 0] [lindex $loop end]}]
+  if {$count > $::max_exact_loops} {
+    puts "stitch: $count loops, linked greedily"
+    return [link_loops_greedy $loops $ends $start]
+  }
+  puts "stitch: $count loops, linked in the shortest order"
   set best {}
   for {set loop 0} {$loop < $count} {incr loop} {
     foreach direction {0 1} {
@@ -190,6 +202,32 @@ proc link_loops {loops start end} {
     lassign $step loop direction
     set members [lindex $loops $loop]
     lappend order {*}[expr {$direction ? [lreverse $members] : $members}]
+  }
+  return $order
+}
+
+proc link_loops_greedy {loops ends start} {
+  set left {}
+  for {set loop 0} {$loop < [llength $loops]} {incr loop} {
+    lappend left $loop
+  }
+  set here $start
+  set order {}
+  while {[llength $left]} {
+    set best {}
+    foreach loop $left {
+      foreach direction {0 1} {
+        set cost [distance $here [lindex $ends $loop $direction]]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $loop $direction]
+        }
+      }
+    }
+    lassign $best cost loop direction
+    set members [lindex $loops $loop]
+    lappend order {*}[expr {$direction ? [lreverse $members] : $members}]
+    set here [lindex $ends $loop [expr {1 - $direction}]]
+    set left [lsearch -all -inline -not -exact $left $loop]
   }
   return $order
 }
