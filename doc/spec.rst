@@ -472,8 +472,18 @@ Floorplan
 The outline is a rectangle of about 1.6:1 with the northeast corner notched,
 35% of the width by 40% of the height, for the core's vector register file.
 The starting utilization is 52%, counted as standard cells plus macros over
-the L-shaped core. The macros take 19,600 um2. The outline is derived from the
-first synthesis and fixed at RTL freeze. The run records give the figures.
+the L-shaped core. The macros take 19,600 um2. The area was fixed at RTL
+freeze: synthesis of the frozen RTL needed an L of 57,935.7 um2 at 52%. The
+die that holds that L at 1.6:1 with the notch's shares is 331.776 x 207.360
+um (1.600:1, 68,797 um2, under the 69,000 um2 that the slot allows), with a
+core of 331.776 x 203.040 um that stands 2.16 um inside the south and north
+die edges. The notch takes x > 215.676 um and y > 123.930 um. The run records
+give the other figures.
+
+The planned size is about 84,000 cells at 8 lanes, under the ceiling of
+96,000 at synthesis. The first estimate of about 48,000 did not count the
+twenty FP32 adders and the about 10,000 pipeline registers that do not scale
+with the lanes; the record of run r1 gives the count by unit.
 
 The die is two macros tall and all macro pins lie on one vertical edge, so
 the macros stand in columns with their pins facing vertical logic channels.
@@ -493,8 +503,8 @@ West to east:
   band above them, and the output stage in that band. The output strip on the
   east edge is a fixed 18 um wide, so its rows stay over 14 um after the 2 um
   row halo beside dHidden buffer 3 and get taps. Channel C takes the rest.
-- Macros sit flush with the core edges, and stacked pairs leave 24 um between
-  them.
+- Macros sit flush with the core edges, and stacked pairs leave 35.04 um
+  between them.
 
 Weight pins are on the west edge. Hidden, AHB-Lite, clocks, resets and scan
 pins are on the south edge. Gradient and loss pins are on the east edge below

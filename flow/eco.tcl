@@ -6,6 +6,110 @@ source flow/common.tcl
 load_checkpoint drt
 
 set block [ord::get_db_block]
+
+# Lib cells of the same function and flavour as a cell, by drive strength
+# (BUFx2_ASAP7_75t_R: BUFx3, BUFx4, BUFx4f, ...), without the kit's
+# fractional sizes that the flow does not use
+proc stronger_masters {master} {
+  if {![regexp {^(.*)x(\d+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> base drive fast flavour]} {
+    return {}
+  }
+  set found {}
+  foreach cell [get_lib_cells */${base}x*_$flavour] {
+    set name [get_name $cell]
+    if {[regexp "^[string map {. \\.} $base]x(\\d+)(f?)_$flavour\$" $name -> other other_fast] && $other > $drive} {
+      lappend found [list $other $name]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+# Pins over their slew limit, from the timer's report
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  set table 0
+  foreach line [split $report "\n"] {
+    if {[string match "max slew*" $line] || [string match "Pin *Limit*" $line] || [string match "---*" $line] || [string trim $line] eq ""} {
+      set table 1
+      continue
+    }
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {$table} {
+      error "unparsed line in the slew report: $line"
+    }
+  }
+  return $pins
+}
+
+# Up to rounds times, the driver of each pin over its slew limit takes the
+# next drive strength of its kind.
+proc upsize_slew_drivers {rounds report} {
+  set out [open $report w]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set pins [slew_violators]
+    puts $out "round $round: [llength $pins] pins over their slew limit"
+    if {![llength $pins]} {
+      break
+    }
+    set drivers {}
+    foreach name $pins {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        error "the slew report names $name, which is no pin"
+      }
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } else {
+        set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+      }
+      if {$driver ne ""} {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    foreach inst [dict keys $drivers] {
+      set master [get_name [get_lib_cells -of_objects [get_cells $inst]]]
+      set stronger [lindex [stronger_masters $master] 0]
+      if {$stronger eq ""} {
+        puts $out "  $inst ($master): no stronger cell"
+        continue
+      }
+      replace_cell [get_cells $inst] [lindex [get_lib_cells */$stronger] 0]
+      puts $out "  $inst: $master -> $stronger"
+    }
+  }
+  puts $out "after: [llength [slew_violators]] pins over their slew limit"
+  close $out
+}
+
+# Changed cells that abut an unchanged cell on their row
+proc abutting_changed {changed} {
+  set is_changed [dict create]
+  foreach inst $changed {
+    dict set is_changed [$inst getName] 1
+  }
+  set edges [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock] || [dict exists $is_changed [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict set edges [list [$box yMin] [$box xMin]] 1
+    dict set edges [list [$box yMin] [$box xMax]] 1
+  }
+  set found {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    if {[dict exists $edges [list [$box yMin] [$box xMin]]] || [dict exists $edges [list [$box yMin] [$box xMax]]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+
 foreach corner $::corners {
   read_spef -corner $corner $build/drt.spef
 }
@@ -28,8 +132,29 @@ global_route -start_incremental
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_utilization 78
 repair_timing -hold -hold_margin 3 -max_utilization 80 -max_buffer_percent 20
 
+# Slew: each pin over its limit gets a stronger driver. repair_design would
+# rebuffer from global routes, which the routed database lacks, and r6's
+# misses were x1 drivers on routed nets longer than their global routes.
+# The scan ports' case analysis is lifted, as at global route.
+set slew_report [report_file eco_slew.txt]
+file delete $slew_report
+unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
+upsize_slew_drivers 3 $slew_report
+read_constraints $func_sdc
+
+# Hold in scan shift behind scan_in and the reset ports, on the extracted
+# parasitics of the rest (the new nets are unannotated)
+source flow/shift_hold.tcl
+set shift_report [report_file eco_shift_hold.txt]
+file delete $shift_report
+repair_shift_port_hold 3 $shift_report 12 BUFx2_ASAP7_75t_R {}
+
 # Unchanged cells stay where they are, so that only new and resized cells
-# move in legalization.
+# move in legalization. In r6, the router then stopped with DRT-1231 (no
+# access point) on the SE pin of a flop that the ECO had not touched. The
+# router computes pin access again for the cells beside a change, so changed
+# cells are kept a site clear of their neighbours on both sides: no
+# unchanged pin then gets a new neighbour's shapes within a site of it.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -39,13 +164,23 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
   }
 }
-puts "ECO: [llength $changed] cells added or resized"
+set crowded [abutting_changed $changed]
+puts "ECO: [llength $changed] cells added or resized, [llength $crowded] of them abutting an unchanged cell"
+if {[llength $crowded]} {
+  puts "  such as [join [lrange $crowded 0 4] {, }]"
+}
 
 # The wires of every net on a changed cell are routed again.
 set nets {}
@@ -65,8 +200,55 @@ dict for {name net} $nets {
 }
 global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
 
+# Should the router still find a pin without an access point (DRT-1231), the
+# wires of the nets that it names are destroyed as well and it runs again,
+# up to twice. The message names the pin only in the log, which the stage's
+# make recipe writes to logs/eco.log.
+proc route_eco {} {
+  set log $::build/logs/eco.log
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set start [expr {[file exists $log] ? [file size $log] : 0}]
+    if {![catch {detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter 64 -verbose 1} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message] || $attempt == 3 || ![file exists $log]} {
+      error $message
+    }
+    set in [open $log]
+    seek $in $start
+    set lines [split [read $in] "\n"]
+    close $in
+    set nets {}
+    foreach line $lines {
+      if {![string match *DRT-1231* $line]} continue
+      foreach token [regexp -all -inline {\S+/\S+} $line] {
+        set token [string trimright $token ".,;:"]
+        set slash [string last / $token]
+        set inst [[ord::get_db_block] findInst [string range $token 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+    }
+    if {![dict size $nets]} {
+      error "DRT-1231, and no pin found in the log's DRT-1231 lines: $message"
+    }
+    puts "ECO: DRT-1231 on [join [dict keys $nets] {, }]; their wires are destroyed and the route runs again"
+    global_route -start_incremental
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
+  }
+}
+
 if {[llength $changed]} {
-  detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter 64 -verbose 1
+  route_eco
 }
 if {![design_is_routed]} {
   error "nets are left unrouted after the ECO"

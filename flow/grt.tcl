@@ -20,15 +20,23 @@ report_tns >> $timing
 # The scan enable nets are repaired too, with their case analysis lifted as
 # at placement: on r3 the SE pins of the SRAM gate copies, added after
 # placement, reached 870 ps of slew at SS (limit 320).
-unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
-repair_design -slew_margin 10 -cap_margin 10
-read_constraints $func_sdc
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+# r6 met every slew limit here at a margin of 10%, yet sign-off found 17
+# pins over 320 ps at SS, up to 394 ps, on x1 drivers whose routed nets came
+# out longer than their global routes. The margin is 20%, and slew is
+# repaired again after setup and hold, which resize and add cells.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
+  repair_design -slew_margin 20 -cap_margin 20
+  read_constraints $::func_sdc
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::congestion
+  estimate_parasitics -global_routing
+}
+repair_electrical
 
-estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap -max_utilization 75
+# Setup to a margin of 5 ps, which r6 lost from global route to extraction
+repair_timing -setup -setup_margin 5 -skip_pin_swap -max_utilization 75
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -42,6 +50,20 @@ repair_timing -hold -hold_margin 5 -max_utilization 75 -max_buffer_percent 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
+
+# Hold in scan shift behind scan_in and the reset ports
+source flow/shift_hold.tcl
+set shift_report [report_file grt_shift_hold.txt]
+file delete $shift_report
+estimate_parasitics -global_routing
+global_route -start_incremental
+set shift_cells [repair_shift_port_hold 10 $shift_report]
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+puts [exec cat $shift_report]
+
+estimate_parasitics -global_routing
+repair_electrical
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -25,6 +25,8 @@ set port_margin 40.0
 # would set the register's slew.
 set max_leaf_distance 40.0
 set trials 3
+# Beyond this many far port flip-flops, each goes where the estimate says.
+set max_tried 20
 
 # A buffer or inverter that drives a net. The dummy loads that the tree
 # builder hangs on leaves for balance (clkload*) drive nothing.
@@ -248,6 +250,214 @@ proc port_means {pins} {
 
 set means [port_means $port_clock_pins]
 
+# Port gates: a clock gate whose enable comes from a port captures from that
+# port at its clock pin, which the tree builder puts a subtree's depth ahead
+# of the registers that the gate serves (r6: the single grad and loss output
+# gates 131 and 76 ps ahead of the tree mean). The output registers are
+# gated in slices of 16 to 18 registers, so each such gate drives its
+# registers directly: the buffers under it are taken out, the gate takes the
+# smallest drive that keeps the slew at its registers under gate_slew, and
+# its clock pin goes to the leaf of its own branch that sets the gate and
+# its registers about equally far from the target.
+set gate_max_sinks 24
+set gate_slew 80.0
+set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+
+# Registers and tree cells under a gate's output, through tree buffers
+proc gate_subtree {net} {
+  set sinks {}
+  set cells {}
+  set nets {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending here]
+    foreach iterm [$here getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_tree_buffer $inst]} {
+        lappend cells $inst
+        set below [[$inst findITerm Y] getNet]
+        lappend nets $below
+        lappend pending $below
+      } elseif {[is_dummy_load $inst]} {
+        lappend cells $inst
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $sinks $cells $nets]
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [pin_arrival [iterm_name $iterm]]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+proc worst_sink_slew {iterms} {
+  set worst 0.0
+  foreach iterm $iterms {
+    set pin [sta::find_pin [iterm_name $iterm]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+# Each estimate of the whole die's parasitics takes seconds, so the gates
+# are handled together: subtrees out, one estimate, sizes by timing alone
+# (a swap leaves the wires as they are), the leaves chosen by their sinks'
+# arrival and the wire to the gate, and one estimate at the end.
+set port_gates {}
+dict for {name iterm} $port_clock_pins {
+  set gate [$iterm getInst]
+  if {![is_clock_gate $gate] || [[$iterm getMTerm] getName] ne "CLK"} continue
+  set output [[$gate findITerm GCLK] getNet]
+  lassign [gate_subtree $output] sinks cells nets
+  if {[llength $sinks] > $gate_max_sinks} {
+    puts $out [format "gate   %-40s not collapsed: %d registers under it, over %d" $name [llength $sinks] $gate_max_sinks]
+    continue
+  }
+  foreach sink $sinks {
+    move_clock $sink $output
+  }
+  foreach cell $cells {
+    odb::dbInst_destroy $cell
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  dict unset leaves "gate [$gate getName]"
+  lappend port_gates [list $name [llength $cells]]
+}
+estimate_parasitics -placement
+
+set db [ord::get_db]
+foreach entry $port_gates {
+  lassign $entry name removed
+  set gate [[dict get $port_clock_pins $name] getInst]
+  set sinks [sinks_of [[$gate findITerm GCLK] getNet]]
+  foreach size $gate_sizes {
+    $gate swapMaster [$db findMaster $size]
+    if {[worst_sink_slew $sinks] <= $gate_slew} break
+  }
+  puts $out [format "gate   %-40s collapsed: %d registers on %s, %d tree cells out, slew %.1f ps" \
+    $name [llength $sinks] $size $removed [worst_sink_slew $sinks]]
+}
+
+# Gated branches that hold port registers: the tree builder balances a gated
+# branch against the free ones coarsely (r7: the weight data gate's 128
+# registers 67 ps after the tree mean). Each gate whose registers include
+# port registers goes to the point of its parent branch, a leaf or an upper
+# net within max_leaf_distance, that sets the port registers' mean, and for
+# a port gate its own clock pin too, nearest the target. A net's arrival is
+# read at its pin nearest the gate, plus 0.4 ps/um of wire. The gates are
+# moved from the worst off, and each goes to a leaf that no other gate took.
+set branch_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  dict lappend branch_nets [branch_of $net] $net
+}
+set gate_moves 0
+set gate_lines {}
+set taken_nets [dict create]
+set seen_gates [dict create]
+dict for {name iterm} $movable {
+  set home [$iterm getNet]
+  set driver [$home getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set gate [$driver getInst]
+  set branch [branch_of $home]
+  if {![string match "gate *" $branch]} continue
+  set gate [$block findInst [string range $branch 5 end]]
+  if {[dict exists $seen_gates [$gate getName]]} continue
+  dict set seen_gates [$gate getName] 1
+  lassign [gate_subtree [[$gate findITerm GCLK] getNet]] sinks
+  set ports [lmap sink $sinks {expr {[dict exists $movable [iterm_name $sink]] ? $sink : [continue]}}]
+  set clock_pin [$gate findITerm CLK]
+  set gate_name [iterm_name $clock_pin]
+  set is_port_gate [dict exists $port_clock_pins $gate_name]
+  set target [dict get $means [dict get $::register_clock $name]]
+  set gate_now [pin_arrival $gate_name]
+  set ports_now [mean_arrival $ports]
+  proc gate_cost {shift} {
+    upvar target target gate_now gate_now ports_now ports_now is_port_gate is_port_gate
+    set cost [expr {abs($ports_now + $shift - $target)}]
+    if {$is_port_gate} {
+      set cost [expr {max($cost, abs($gate_now + $shift - $target))}]
+    }
+    return $cost
+  }
+  set parent [$clock_pin getNet]
+  set parent_branch [branch_of $parent]
+  lassign [location $clock_pin] x y
+  set best [list [gate_cost 0.0] $parent 0.0]
+  foreach net [dict get $branch_nets $parent_branch] {
+    # One gate to a net: on r7, every output slice gate chose the same upper
+    # net, whose delay then rose by 160 ps under them.
+    if {$net eq $parent || [dict exists $taken_nets [$net getName]]} continue
+    set nearest {}
+    foreach other [$net getITerms] {
+      if {![$other isInputSignal] || [is_dummy_load [$other getInst]]} continue
+      lassign [location $other] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $other]
+      }
+    }
+    if {$nearest eq ""} continue
+    lassign $nearest distance other
+    if {$distance > $max_leaf_distance} continue
+    set shift [expr {[pin_arrival [iterm_name $other]] + 0.4 * $distance - $gate_now}]
+    set cost [gate_cost $shift]
+    if {$cost < [lindex $best 0]} {
+      set best [list $cost $net $distance]
+    }
+  }
+  lassign $best cost net distance
+  if {$net ne $parent} {
+    move_clock $clock_pin $net
+    dict set taken_nets [$net getName] 1
+    incr gate_moves
+  }
+  lappend gate_lines [list $gate_name $net $distance $gate_now $ports_now $ports $target [llength $sinks] $parent $is_port_gate]
+}
+if {[llength $port_gates] || $gate_moves} {
+  estimate_parasitics -placement
+  # A move that the estimate got wrong is taken back.
+  set reverted 0
+  set kept {}
+  foreach entry $gate_lines {
+    lassign $entry gate_name net distance gate_now ports_now ports target count parent is_port_gate
+    set before [expr {abs($ports_now - $target)}]
+    set after [expr {abs([mean_arrival $ports] - $target)}]
+    if {$is_port_gate} {
+      set before [expr {max($before, abs($gate_now - $target))}]
+      set after [expr {max($after, abs([pin_arrival $gate_name] - $target))}]
+    }
+    if {$net ne $parent && $after > $before} {
+      set clock_pin [[$block findInst [string range $gate_name 0 [expr {[string last / $gate_name] - 1}]]] findITerm CLK]
+      move_clock $clock_pin $parent
+      incr reverted
+      set entry [lreplace $entry 1 2 $parent 0.0]
+    }
+    lappend kept $entry
+  }
+  set gate_lines $kept
+  if {$reverted} {
+    estimate_parasitics -placement
+  }
+  puts $out "gates: $gate_moves moved, $reverted of them taken back"
+  foreach entry $gate_lines {
+    lassign $entry gate_name net distance gate_now ports_now ports target count parent is_port_gate
+    puts $out [format "gate   %-40s %d registers, %d on ports, on %s (%.1f um); gate %7.1f -> %7.1f ps, port registers %7.1f -> %7.1f ps, target %7.1f" \
+      $gate_name $count [llength $ports] [$net getName] $distance $gate_now [pin_arrival $gate_name] $ports_now [mean_arrival $ports] $target]
+  }
+  set means [port_means $port_clock_pins]
+}
+
 set far 0
 dict for {name iterm} $movable {
   if {abs([pin_arrival $name] - [dict get $means [dict get $::register_clock $name]]) > $port_margin} {
@@ -275,12 +485,23 @@ dict for {name iterm} $movable {
     lassign $leaf leaf_net lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$distance > $max_leaf_distance || $leaf_net eq $home} continue
+    # a leaf whose only sinks were moved away has none left to time
     set sink [lindex [sinks_of $leaf_net] 0]
+    if {$sink eq ""} continue
     set estimate [expr {[pin_arrival [iterm_name $sink]] + 0.4 * $distance}]
     lappend candidates [list [expr {abs($estimate - $mean)}] $leaf_net $distance]
   }
   set best [list $arrival $home 0.0]
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$trials - 1}]] {
+  if {$far > $max_tried} {
+    # Too many to try one by one: each trial estimates the whole die again
+    # (r7: 138 such registers took 20 minutes). The estimate decides alone.
+    set candidate [lindex [lsort -real -index 0 $candidates] 0]
+    if {$candidate ne "" && [lindex $candidate 0] < abs($arrival - $mean)} {
+      lassign $candidate rough leaf_net distance
+      set best [list [expr {$mean + ($arrival > $mean ? $rough : -$rough)}] $leaf_net $distance]
+    }
+  }
+  foreach candidate [expr {$far > $max_tried ? {} : [lrange [lsort -real -index 0 $candidates] 0 [expr {$trials - 1}]]}] {
     lassign $candidate rough leaf_net distance
     move_clock $iterm $leaf_net
     estimate_parasitics -placement
@@ -308,7 +529,7 @@ dict for {name iterm} $movable {
     set worst_name $name
   }
 }
-puts $out [format "moved: %d registers off upper nets, %d port registers" $upper_moves $port_moves]
+puts $out [format "moved: %d registers off upper nets, %d port registers, %d port gates" $upper_moves $port_moves $gate_moves]
 puts $out [format "port flip-flops: %d, furthest from its target %s at %+.1f ps" \
   [dict size $movable] $worst_name $worst]
 close $out
