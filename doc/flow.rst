@@ -151,7 +151,10 @@ the row is cut into 8 chains whose lengths differ by at most one flip-flop.
 The flip-flops of ``fabric_clk`` form chain 8. Within a chain each group is
 one serpentine through columns of its flip-flops, and the groups are linked
 in the order that needs the least wire from ``scan_in[i]`` to
-``scan_out[i]``. We keep the chains within a gated branch because the
+``scan_out[i]``. That order is searched exactly for up to 12 groups; a chain
+with more (r7: 25, with the 20 output register slices) takes the nearest
+group end next, because the exact search grows as 2 to the number of groups
+and ran the stage out of memory. We keep the chains within a gated branch because the
 branches' insertion delays differ by up to 170 ps at SS, and every shift
 path from one branch to another is a hold risk after the tree.
 ``scan_stitch.txt`` gives the hops between branches and the SI wire of each
@@ -189,9 +192,23 @@ gave r3 the worst clock slew (236 ps at TT against 60), goes to the nearest
 leaf. A port flip-flop further than 40 ps from its clock's target, midway
 between the mean of all registers and the mean of the port registers, goes
 to the leaf whose arrival lies nearest the target, chosen by trial among the
-leaves within 40 um. The port registers are found as the port clock check
-finds them (``scripts/port_registers.tcl``). ``tree_fix.txt`` lists each
-move with its arrival before and after at SS.
+leaves within 40 um; beyond 20 such flip-flops, each goes where the
+estimate says without a trial, since a trial estimates the whole die's
+parasitics again. The port registers are found as the port clock check
+finds them (``scripts/port_registers.tcl``).
+
+Clock gates are handled first. A gate whose enable comes from a port (the
+20 slices of the grad and loss output registers) captures from that port at
+its clock pin, so the tree cells that the builder put under it (3 or 4 a
+gate) are taken out, its registers hang on its output directly, and it
+takes the smallest ICG that keeps their slew under 80 ps at SS. Then every
+gate above port registers is moved to the net of its parent branch, a leaf
+or an upper net within 40 um, that sets the mean of its port registers,
+and a port gate's own pin, nearest the target. One gate goes to a net (on
+r7 all the slice gates chose one upper net, whose delay then rose by 160
+ps), and a move that the estimate got wrong is taken back after the
+parasitics are estimated again. ``tree_fix.txt`` lists each move with its
+arrival before and after at SS.
 
 The ``sram_clocks`` stage then places the copy beside the clock pin, resized to
 ICGx4, and feeds it from the ungated tree by a buffer at a tap, which drives
@@ -204,8 +221,24 @@ The constraints are read again once the tree is built, so that the port
 budgets count from its mean arrival. ``cts_repair`` then repairs setup at SS
 and hold at SS and FF with a 5 ps margin, and counts the cells it added on
 the way to the SRAM inputs. Global routing uses the platform's 0.25 layer
-adjustment on M2 to M7, and is followed by slew, capacitance, setup and hold
-repair on its parasitics, with the moved cells routed again. Detailed routing
+adjustment on M2 to M7, and is followed by slew and capacitance repair at a
+20% margin, setup repair to a 5 ps margin, hold repair, and slew and
+capacitance again, on its parasitics, with the moved cells routed again
+after each. The margins come from r6, which met every slew limit at global
+route with 10% and showed 17 pins over 320 ps after extraction, and lost 5
+ps of setup.
+
+Shift-mode hold on the paths from ``scan_in`` and the reset ports is
+repaired at ``cts_repair``, ``grt`` and ``eco`` by ``flow/shift_hold.tcl``.
+The functional constraints hold ``scan_in`` at 0 and take no hold check from
+the reset ports, so functional repair never saw these paths, and r6 missed
+hold there by 83 ps at SS. The script reads the shift constraints with
+``scan_en`` left free (an ICG whose SE is held at 1 passes no clock edge in
+OpenSTA, which left the chains behind a gate untimed), and adds BUFx2 cells
+right behind each port until the worst hold slack from it meets the margin
+(10 ps, 3 ps in the ECO) at SS and FF. In functional use ``scan_in`` is
+unused and the reset ports only meet their synchronizers under a 1 ns max
+delay, so the delay there costs no functional path. Detailed routing
 uses M2 to M7. ASAP7's technology LEF has no antenna rules, so the antenna
 check is a record only. The final stage adds fillers (no decaps, since their
 M1 could break spacing to wires that are already routed), writes the
@@ -218,11 +251,16 @@ their cells stay empty.
 ``flow/eco.tcl`` is a timing ECO on the routed database: it reads the SPEF
 that ``flow/extract.tcl`` writes in a session of its own (extraction drops
 the router's patches from the database it runs on), repairs setup and hold,
-legalizes only new and resized cells, and routes again the nets on them.
-On r6 its detailed route stopped in the third pass with DRT-1231 on a pin
-beside the changes; routing again the nets of every cell within 2 um of
-each change as well made its first pass worse (9,463 violations against
-632) and was taken out again.
+mends each pin over its slew limit by the next drive strength of its
+driver, repairs shift hold behind the input ports, legalizes only new and
+resized cells, each a site clear of unchanged cells, and routes again the
+nets on them. On r6 its detailed route stopped in the third pass with
+DRT-1231 (no access point) on an SE pin of a flop that it had not touched;
+the router computes pin access again beside each change, so changed cells
+no longer abut unchanged ones. Should DRT-1231 still come, the nets that the
+log names lose their wires as well and the route runs again, up to twice.
+Routing again the nets of every cell within 2 um of each change made the
+first pass worse on r6 (9,463 violations against 632) and was taken out.
 Setup is repaired by sizing and Vt swaps only, because rebuffering builds its
 trees from global routes, which a routed database read from disk lacks
 (RSZ-0074). ``final`` takes the ECO's database, or the router's with
@@ -321,6 +359,10 @@ against the floorplan and the scan targets:
 
    * - Check
      - Rule
+   * - Outline
+     - Width over height 1.57 to 1.63, the die's bounding box at most
+       69,000 um2, the notch 35% of the core's width and 40% of its height
+       (within a point), the core spanning the die's width
    * - Utilization
      - 49% to 55% of the L at floorplan, with the current figure printed
    * - Notch
@@ -344,7 +386,8 @@ against the floorplan and the scan targets:
 
 The check fails on a broken copy of a placed database, which
 ``tests/faults/break_floorplan.tcl`` makes (a weight pin on the north edge, a
-weight buffer turned to R0 and signals allowed on M8)::
+weight buffer turned to R0, signals allowed on M8, and the die and core
+widened to r6's 350.460 um)::
 
    SOURCE_DB=build/issime_fce/place.odb BROKEN_DB=build/broken.odb \
      openroad -no_splash -exit tests/faults/break_floorplan.tcl

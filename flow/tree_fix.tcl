@@ -52,13 +52,17 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Names hold brackets, so pins are found by name, not by pattern.
+# Names hold brackets, so pins are found by name, not by pattern. A clock
+# pin's arrival is taken midway between its early and late rising arrival,
+# as the port clock check takes it: with the derates of 5%, the late
+# arrival alone set r7's port gates about 30 ps later than the check saw
+# them.
 proc pin_arrival {name} {
   set pin [sta::find_pin $name]
   if {$pin eq "NULL"} {
     error "no pin $name"
   }
-  return [get_property $pin arrival_max_rise]
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
 }
 
 proc location {iterm} {
@@ -374,6 +378,9 @@ dict for {name iterm} $movable {
   set gate [$block findInst [string range $branch 5 end]]
   if {[dict exists $seen_gates [$gate getName]]} continue
   dict set seen_gates [$gate getName] 1
+  # Port gates take delay buffers below instead: on r7 two of them went to
+  # leaves that set their registers 70 ps after the tree mean.
+  if {[lsearch -exact -index 0 $port_gates [iterm_name [$gate findITerm CLK]]] >= 0} continue
   lassign [gate_subtree [[$gate findITerm GCLK] getNet]] sinks
   set ports [lmap sink $sinks {expr {[dict exists $movable [iterm_name $sink]] ? $sink : [continue]}}]
   set clock_pin [$gate findITerm CLK]
@@ -454,6 +461,54 @@ if {[llength $port_gates] || $gate_moves} {
     lassign $entry gate_name net distance gate_now ports_now ports target count parent is_port_gate
     puts $out [format "gate   %-40s %d registers, %d on ports, on %s (%.1f um); gate %7.1f -> %7.1f ps, port registers %7.1f -> %7.1f ps, target %7.1f" \
       $gate_name $count [llength $ports] [$net getName] $distance $gate_now [pin_arrival $gate_name] $ports_now [mean_arrival $ports] $target]
+  }
+  set means [port_means $port_clock_pins]
+}
+
+# A port gate that no net of its branch sets late enough gets clock buffers
+# ahead of its clock pin, one a round, until the midpoint of the gate and
+# its registers comes within gate_window of the tree mean. The gate's own
+# delay (about 50 ps at SS) then splits about evenly on either side. The
+# tree mean is the aim rather than the target: the 340 output registers
+# weigh in the port mean, which rose with them round by round on r7 and set
+# them 54 ps after the tree mean.
+set gate_window 5.0
+set delay_cell BUFx4_ASAP7_75t_L
+set delay_rounds 4
+set delayed [dict create]
+for {set round 1} {$round <= $delay_rounds} {incr round} {
+  set added 0
+  foreach entry $port_gates {
+    set gate_name [lindex $entry 0]
+    set gate [[dict get $port_clock_pins $gate_name] getInst]
+    set sinks [sinks_of [[$gate findITerm GCLK] getNet]]
+    set target [mean_clock_arrival [dict get $::register_clock $gate_name]]
+    set middle [expr {([pin_arrival $gate_name] + [mean_arrival $sinks]) / 2.0}]
+    if {$middle >= $target - $gate_window} continue
+    lassign [location [$gate findITerm CLK]] x y
+    set buffer [format "tree_fix_delay_%d_%d" $round [dict size $delayed]]
+    insert_buffer -buffer_cell $delay_cell -load_pins [list [sta::find_pin $gate_name]] \
+      -location [list $x $y] -buffer_name $buffer
+    # the tool may add a number to the name: the buffer is the clock pin's driver
+    set clock_net [[$gate findITerm CLK] getNet]
+    $clock_net setSigType CLOCK
+    dict lappend delayed $gate_name [[[$clock_net getFirstOutput] getInst] getName]
+    incr added
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+}
+if {[dict size $delayed]} {
+  detailed_placement
+  estimate_parasitics -placement
+  foreach entry $port_gates {
+    set gate_name [lindex $entry 0]
+    if {![dict exists $delayed $gate_name]} continue
+    set gate [[dict get $port_clock_pins $gate_name] getInst]
+    set sinks [sinks_of [[$gate findITerm GCLK] getNet]]
+    puts $out [format "delay  %-40s %d buffers; gate %7.1f ps, registers %7.1f ps, tree mean %7.1f" \
+      $gate_name [llength [dict get $delayed $gate_name]] [pin_arrival $gate_name] [mean_arrival $sinks] \
+      [mean_clock_arrival [dict get $::register_clock $gate_name]]]
   }
   set means [port_means $port_clock_pins]
 }

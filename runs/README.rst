@@ -222,24 +222,40 @@ RTL freeze
 The RTL is frozen at commit c1f44d3 with LANES = 8. From here on, each RTL
 change needs a reason from a report, a review or a failing test. Synthesis
 of that commit (r4) gave 84,471 cells and 10,526.6 um2 of standard cells, and
-with the SRAMs' 19,598.9 um2 at the starting utilization of 52% it set the
-outline, which ``flow/floorplan.tcl`` now holds as numbers:
+with the SRAMs' 19,598.9 um2 at the starting utilization of 52% it fixed the
+area of the L: 57,935.7 um2 of core. Up to r6 the die was two SRAMs tall
+with a 24 um gap and its width followed that area, which made it 1.78:1
+(350.460 x 196.560 um). From r7 on, the outline takes the requirements'
+shape at the same area: ``flow/floorplan.tcl`` solves the core height for
+1.6:1 with the notch's 35% and 40% shares, rounds it to 16 rows so that the
+top SRAMs' pins stay on the M4 tracks, and the floorplan check asserts the
+ratio (1.57 to 1.63), the die's bounding box (at most 69,000 um2) and the
+shares.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
+     - r1 to r6
+     - From r7
    * - Die
      - 350.460 x 196.560 um (1.78:1), 68,886.4 um2
+     - 331.776 x 207.360 um (1.600:1), 68,797.1 um2
    * - Notch (northeast)
-     - x above 227.826 um, y above 117.450 um: 122.634 x 79.110 um of the die
-   * - Die area of the L
-     - 59,184.8 um2
+     - x above 227.826 um, y above 117.450 um
+     - x above 215.676 um, y above 123.930 um
    * - Core
      - 350.460 x 192.240 um at y = 2.160 um
+     - 331.776 x 203.040 um at y = 2.160 um
    * - Core area of the L
      - 57,935.7 um2
+     - 57,928.4 um2
+   * - Gap between stacked SRAMs
+     - 24.24 um
+     - 35.04 um
+   * - Channels A, B, S, C
+     - 56.29, 55.42, 32.68, 38.08 um
+     - 51.54, 50.73, 29.98, 31.55 um
 
 Changes after the freeze:
 
@@ -259,12 +275,14 @@ Changes after the freeze:
        which the layout places beside the macro's clock pin
      - r3 sign-off, equiv: the ten SRAM clock pins differed, because the
        flow added those gate copies after synthesis
-
-The die is two SRAMs tall with a 24 um gap, and its width follows the area,
-so the outline is 1.78:1 where the specification asks for about 1.6:1. A
-1.6:1 outline of the same area would be about 209 um tall and 330 um wide,
-with the SRAM rows 37 um apart and the channels 12% narrower. That has not
-been tried.
+   * - e6edbe3
+     - The grad and loss output registers are gated in slices of 16
+       registers (18 in the last grad slice), a gate each, instead of one
+       gate per stream
+     - r6's port clock check: the single gates, whose enables come from
+       ``grad_tready`` and ``loss_ready``, sat 131 and 76 ps ahead of the
+       tree mean at SS, one or two buffer levels above their 258 and 64
+       registers (limit 50)
 
 Records
 -------
@@ -280,3 +298,5 @@ Records
   clock branch, to global route, and r5, whose SRAM gates come from the RTL.
 - ``r6_route.rst``: RTL fad57b9 from synthesis to GDS with the ``tree_fix``
   stage, the ECO that the router stopped, and the whole sign-off run.
+- ``r7_route.rst``: RTL e6edbe3 on the 1.6:1 outline, with the output gates
+  in slices, shift hold behind the input ports and slew margins.
