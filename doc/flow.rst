@@ -201,14 +201,19 @@ Clock gates are handled first. A gate whose enable comes from a port (the
 20 slices of the grad and loss output registers) captures from that port at
 its clock pin, so the tree cells that the builder put under it (3 or 4 a
 gate) are taken out, its registers hang on its output directly, and it
-takes the smallest ICG that keeps their slew under 80 ps at SS. Then every
-gate above port registers is moved to the net of its parent branch, a leaf
-or an upper net within 40 um, that sets the mean of its port registers,
-and a port gate's own pin, nearest the target. One gate goes to a net (on
-r7 all the slice gates chose one upper net, whose delay then rose by 160
-ps), and a move that the estimate got wrong is taken back after the
-parasitics are estimated again. ``tree_fix.txt`` lists each move with its
-arrival before and after at SS.
+takes the smallest ICG that keeps their slew under 80 ps at SS. Every other
+gate above port registers (the weight and hidden data gates) is moved to
+the net of its parent branch, a leaf or an upper net within 40 um, that
+sets the mean of its port registers nearest the target. One gate goes to a
+net (on r7 all the slice gates, then still moved this way, chose one upper
+net, whose delay rose by 160 ps), and a move that the estimate got wrong is
+taken back after the parasitics are estimated again. A port gate instead
+gets BUFx4 clock buffers ahead of its clock pin, one a round and up to
+four, until the midpoint of the gate and its registers lies within 5 ps of
+the tree mean, so that the gate's own delay (about 50 ps at SS) splits
+about evenly on either side of it. Arrivals are read midway between the
+early and late arrival, as the port clock check reads them.
+``tree_fix.txt`` lists each move with its arrival before and after at SS.
 
 The ``sram_clocks`` stage then places the copy beside the clock pin, resized to
 ICGx4, and feeds it from the ungated tree by a buffer at a tap, which drives

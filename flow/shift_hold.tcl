@@ -49,7 +49,9 @@ proc use_shift_constraints {} {
 # one at a time, until the margin is met at every loaded corner or max_cells
 # have been added to that port. The caller legalizes and routes them.
 # Returns the cells added and writes a line per port to the report.
-proc repair_shift_port_hold {margin report {max_cells 12} {cell BUFx2_ASAP7_75t_R}} {
+# estimate is the command that annotates the new nets after each buffer;
+# the ECO passes none and times them unannotated on the extracted rest.
+proc repair_shift_port_hold {margin report {max_cells 12} {cell BUFx2_ASAP7_75t_R} {estimate {estimate_parasitics -placement}}} {
   use_shift_constraints
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -72,7 +74,7 @@ proc repair_shift_port_hold {margin report {max_cells 12} {cell BUFx2_ASAP7_75t_
       insert_buffer -buffer_cell $cell -net [get_nets [[$bterm getNet] getName]] -location $location -buffer_name $buffer
       lappend added $buffer
       incr count
-      estimate_parasitics -placement
+      {*}$estimate
       set slack [shift_port_hold_slack $port]
     }
     puts $out [format "  %-14s %8.1f -> %8.1f ps, %2d cells%s" $name $first $slack $count \
