@@ -1,0 +1,138 @@
+r7: the 1.6:1 outline, output gates in slices, from synthesis to sign-off
+=========================================================================
+
+RTL e6edbe3 (the freeze at c1f44d3 and three changes after it), flow at
+commit 1c5f9cd, ``make ... BUILD_DIR=build/r7 THREADS=8`` and
+``DRT_THREADS=12`` for detailed routing. r7 puts every fix that r6 called for
+into one run: the requirements' outline, the grad and loss output gates in
+slices, shift-mode hold behind the input ports, and slew margins at global
+route and in the ECO.
+
+Outline
+-------
+
+The die is 331.776 x 207.360 um (1.600:1, 68,797.1 um2 against the 69,000
+um2 goal), with the notch east of x = 215.676 um and above y = 123.930 um
+(35.0% and 40.0% of the core). The core's L is 57,928.4 um2, the frozen
+area; the stacked SRAMs stand 35.04 um apart, and channels A, B, S and C are
+51.54, 50.73, 29.98 and 31.55 um wide (r6: 56.29, 55.42, 32.68, 38.08). The
+floorplan check passes on ``place.odb`` and fails on the broken copy that
+``tests/faults/break_floorplan.tcl`` makes, whose widened die it reports as
+1.690:1 and 72,671.4 um2.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gave 83,189 cells (r6: 83,822; the output multiplexers of the
+sliced registers came out smaller). One scan chain now holds 25 clock
+branches, with the 20 output slices, and the exact search for its order ran
+the stitch stage to 30 GB before it was stopped; chains of more than 12
+branches are now linked greedily (SI wire 30,343 um against r6's 31,022).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r6
+     - r7
+   * - Placement, before repair: WNS / TNS
+     - -388 ps / -50.5 ns
+     - -164 ps / -23.5 ns
+   * - Placement, repaired: WNS / TNS
+     - -5.0 ps / -0.055 ns
+     - -2.8 ps / -0.008 ns
+   * - Cells, utilization after repair
+     - 90,137, 54.3%
+     - 89,127, 54.2%
+   * - HPWL after legalization
+     - 595.0 mm
+     - 594.3 mm
+
+Clock tree
+----------
+
+``tree_fix`` took out the 3 or 4 tree cells under each of the 20 output
+slice gates, sized the gates to ICGx2 to ICGx4 (slew at their registers 57
+to 76 ps at SS), and gave each two or three BUFx4 clock buffers ahead of
+its clock pin. It moved the weight data gate to an earlier leaf, the
+hidden data gate not at all, one port flip-flop and two flip-flops on upper
+nets. Placement estimates at SS, midway between early and late arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r6
+     - r7
+   * - Tree mean / port mean (core_clk)
+     - 407.3 / 434.0 ps
+     - 428.6 / 449.6 ps
+   * - Output gates' clock pins against the tree mean
+     - -131 and -76 ps (sign-off parasitics)
+     - -27 to -12 ps
+   * - Their registers against the tree mean
+     - within 34 ps
+     - +21 to +37 ps
+   * - Furthest port flip-flop from its target
+     - 37.0 ps
+     - 40.0 ps
+
+A first try that moved the port gates among the nets of their branch, by
+the late arrival alone, put them 50 to 85 ps early by the check's measure,
+and two of them 70 ps late; it was replaced before the run went on.
+
+The SRAMs are clocked 33 to 55 ps ahead of the registers that drive them
+(``sram_clocks.txt``). ``cts_repair`` added 1,662 cells (r6: 1,575), 3 of
+them on the way to SRAM inputs, and 13 BUFx2 behind scan_in[1..3] and the
+reset ports for shift hold, which stood at -38.4 ps from ``core_rst_n`` and
+-27.0 ps from ``scan_in[2]`` before. It left setup at +0.3 ps and hold at
+-0.8 ps.
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r6
+     - r7
+   * - Overflow, usage
+     - none, 18.5%
+     - none, 18.5%
+   * - Wire before repair
+     - 874 mm
+     - 864 mm
+   * - Before repair: setup / hold / TNS
+     - -58.8 / -32.3 ps / n/a
+     - -65.6 / -12.3 ps / -10.9 ns
+   * - Slew buffers (margin)
+     - 287 (10%)
+     - 572 and 14 (20%, before setup and after hold)
+   * - Setup repair
+     - 216 buffers, 184 resizes, 29 clones
+     - 228 buffers, 283 resizes (223 Vt), 36 clones
+   * - Hold buffers
+     - 167
+     - 254, and one BUFx2 each behind scan_in[2] and scan_in[6]
+   * - After repair: setup / hold / TNS
+     - -4.3 / +4.0 ps / -0.014 ns
+     - +3.7 / +4.5 ps / 0
+   * - Time on 8 threads
+     - 19 min
+     - 20 min
+
+The worst setup path after repair is lane group B's adder, the
+read-modify-write path that the requirements name as a risk: from
+``u_lane_group_b.use_feedback[11]`` through the feedback select into the
+first stage of ``g_lane[2].u_add`` (``mid_run_start``). No slew or
+capacitance limit was left open at global route.
+
+Detailed route
+--------------
+
+Detailed routing on M2 to M7 with 12 threads converged to no violations in
+eight passes (30,656, 4,462, 3,213, 106, 8, 4, 4, 0) in 43 min, with
+715,036 um of wire, 969,247 vias and a peak of 34.8 GB (r6: eight passes,
+1 h 08 min, 717,951 um, 983,555
+vias, 35.6 GB).
