@@ -262,8 +262,11 @@ resized cells, each a site clear of unchanged cells, and routes again the
 nets on them. On r6 its detailed route stopped in the third pass with
 DRT-1231 (no access point) on an SE pin of a flop that it had not touched;
 the router computes pin access again beside each change, so changed cells
-no longer abut unchanged ones. Should DRT-1231 still come, the nets that the
-log names lose their wires as well and the route runs again, up to twice.
+no longer abut unchanged ones. That did not prevent it: on r7 the router
+stopped in its third pass with DRT-1231 on the SI pins of two untouched
+flops although no changed cell abutted an unchanged one, so the cause is
+not the abutment. When DRT-1231 comes, the nets that the log names lose
+their wires as well and the route runs again, up to twice.
 Routing again the nets of every cell within 2 um of each change made the
 first pass worse on r6 (9,463 violations against 632) and was taken out.
 Setup is repaired by sizing and Vt swaps only, because rebuffering builds its
