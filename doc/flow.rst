@@ -266,7 +266,9 @@ no longer abut unchanged ones. That did not prevent it: on r7 the router
 stopped in its third pass with DRT-1231 on the SI pins of two untouched
 flops although no changed cell abutted an unchanged one, so the cause is
 not the abutment. When DRT-1231 comes, the nets that the log names lose
-their wires as well and the route runs again, up to twice.
+their wires as well and the route runs again, up to twice; on r7 that
+route started over the whole die and stayed at 1,069 violations after 64
+passes, so ``final`` took the router's database.
 Routing again the nets of every cell within 2 um of each change made the
 first pass worse on r6 (9,463 violations against 632) and was taken out.
 Setup is repaired by sizing and Vt swaps only, because rebuffering builds its

@@ -154,7 +154,11 @@ repair_shift_port_hold 3 $shift_report 12 BUFx2_ASAP7_75t_R {}
 # access point) on the SE pin of a flop that the ECO had not touched. The
 # router computes pin access again for the cells beside a change, so changed
 # cells are kept a site clear of their neighbours on both sides: no
-# unchanged pin then gets a new neighbour's shapes within a site of it.
+# unchanged pin then gets a new neighbour's shapes within a site of it. That
+# did not prevent it: on r7, with no changed cell abutting an unchanged one,
+# the router stopped in its third pass with DRT-1231 on the SI pins of two
+# untouched flops, and route_eco below routed again; that route started
+# over the whole die and stayed at 1,069 violations after 64 passes.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

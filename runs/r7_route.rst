@@ -136,3 +136,28 @@ eight passes (30,656, 4,462, 3,213, 106, 8, 4, 4, 0) in 43 min, with
 715,036 um of wire, 969,247 vias and a peak of 34.8 GB (r6: eight passes,
 1 h 08 min, 717,951 um, 983,555
 vias, 35.6 GB).
+
+ECO
+---
+
+On the extracted routed database the ECO stage read setup -2.9 ps (TNS
+-8.3 ps, 5 endpoints) and hold -11.1 ps (99 endpoints) at SS and FF, and 8
+pins over the slew limit. It met setup in OpenROAD with 4 Vt swaps, hold
+with 95 hold buffers, slew with the next drive strength of 5 drivers
+(AO221x1 to x2, AND2x2 to x4; none left after the second round), and shift
+hold with one BUFx2 behind ``scan_in[3]`` (0.8 to 13.1 ps): 105 cells added
+or resized, none of them abutting an unchanged cell after legalization.
+
+Its detailed route stopped in the third pass (1,667 and 1,082 violations
+after the first two) with DRT-1231 on the SI pins of two flops that it had
+not touched, ``u_dot.u_word_add.mid_near_diff[15]`` and
+``u_lane_group_b.tag[0][100]``. The keep-out of a site around the changed
+cells therefore did not prevent it, and abutment is not its cause. The
+stage's retry destroyed the wires of those two nets and routed again; that
+route started over the whole die (31,706 violations after its first pass,
+5,497 after the second) and stayed at 1,069 violations through its 64
+passes (43 min, 37.3 GB). The stage then stopped with a Tcl error
+(``Ambiguous command name "d"``, reported at line 265 of a 264-line script)
+after its timing report, which was not traced. No ECO database was kept, and
+``final`` and the GDS were built from the router's database
+(``ROUTED_STAGE=drt``).
