@@ -7,11 +7,11 @@ are at the slow corner (SS, 0.63 V, 100 C) and hold figures at SS and FF, in
 derates. Up to placement the clocks are ideal. Rows marked "repaired" are
 after the ``place_repair`` stage. r3 rows after the clock tree use propagated
 clocks, placement estimates after the tree and global-route parasitics at
-global route, and so do r4 to r6. Cells count standard cells with the 7,630
-taps, and without fill, unless a row says otherwise. The r3 and r6 final
-rows come from the whole sign-off run on the router's database (before the
-ECO), with extracted parasitics; their hold column is the worst of SS and
-FF.
+global route, and so do r4 to r7. Cells count standard cells with the taps
+(7,630 up to r6), and without fill, unless a row says otherwise. The r3, r6
+and r7 final rows come from the whole sign-off run on the router's database
+(before the ECO), with extracted parasitics; their hold column is the worst
+of SS and FF. r7 is on the 1.6:1 outline, the runs before it on 1.78:1.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +215,61 @@ FF.
      - 87,955 without taps
      - 12,328
      - 55.5%
+   * - r7
+     - e6edbe3
+     - placement
+     - -164
+     - -23.5
+     - not run
+     - not routed
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+   * - r7
+     - e6edbe3
+     - placement, repaired
+     - -2.8
+     - -0.008
+     - not run
+     - not routed
+     - not routed
+     - 89,127
+     - 11,810
+     - 54.2%
+   * - r7
+     - e6edbe3
+     - clock tree, ``tree_fix``, repaired
+     - +0.3
+     - 0
+     - -0.8 ps
+     - not routed
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+   * - r7
+     - e6edbe3
+     - global route, repaired
+     - +3.7
+     - 0
+     - +4.5 ps
+     - 0
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+   * - r7
+     - e6edbe3
+     - final from the router's database, extracted (sign-off)
+     - -2.9
+     - -0.008
+     - -11.1 ps (func, FF), -16.1 ps (shift, FF)
+     - 0
+     - 0 router violations, DRC pass
+     - 87,435 without taps
+     - 12,285
+     - 55.4%
 
 RTL freeze
 ----------

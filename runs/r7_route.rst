@@ -161,3 +161,91 @@ passes (43 min, 37.3 GB). The stage then stopped with a Tcl error
 after its timing report, which was not traced. No ECO database was kept, and
 ``final`` and the GDS were built from the router's database
 (``ROUTED_STAGE=drt``).
+
+Sign-off
+--------
+
+``signoff run signoff/issime_fce.toml -j 12 --record`` on the final database
+built from the router's database, with extracted parasitics, took 24 min:
+**SIGNOFF FAIL**, 25 passed (among them DRC, LVS, equiv, gatesim,
+crossings, routing, power, IR, corners, sdc, exceptions and goals, which
+judges ``die_area_um2`` at 68,797 against 69,000); failed: clocks; open:
+slack and electrical. Own checks on the same database, with
+``THREADS=8 DRT_THREADS=12 ROUTED_STAGE=drt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r6
+     - r7
+   * - Utilization of the L
+     - 55.5%, pass
+     - 55.4%, pass
+   * - SLVT share
+     - 10.3%, pass
+     - 10.9% of 87,435 cells, pass
+   * - Scan shift
+     - 9 chains, 11,206 flops, pass
+     - 9 chains, 11,206 flops, pass
+   * - Reset X
+     - pass
+     - pass
+   * - Port clocks
+     - fail: output gates -131 and -76 ps at SS
+     - fail at SS: one slice gate at -55.8 ps from the port mean; pass at FF
+   * - Power: full, half, idle
+     - 23.134 mW, 59.0%, 8.2%, pass
+     - 23.311 mW, 59.6%, 9.0%, pass
+
+By class, r6 against r7 (sign-off, extracted; the worst path of each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - r6
+     - r7
+     - Cause and fix
+   * - Setup, func, SS
+     - -9.9 ps, 11 endpoints, lane group B adders
+     - -2.9 ps, 5 endpoints (TNS -8.3 ps),
+       ``u_dot.g_multiply[1].u_multiply.product[25]`` to
+       ``u_dot.g_pair[0].u_add.far_propagate[7]``
+     - Global route now repairs to a 5 ps margin (r7 left it at +3.7 ps),
+       and the lane group B adder path no longer leads; extraction still
+       took 6.6 ps. The ECO met it with 4 Vt swaps but did not route.
+   * - Hold, func, FF
+     - -5.4 ps, 30 endpoints
+     - -11.1 ps, 39 endpoints, ``dhidden_write_data[123]`` into
+       ``u_dhidden_buf3.u_macro/wd_in[123]``
+     - Global route met hold at +4.5 ps on its parasitics; the SRAM inputs
+       lose it after extraction. The ECO met it with 95 hold buffers but
+       did not route.
+   * - Hold, shift
+     - -83 ps at SS from ``scan_in[3]``, 40 endpoints at FF
+     - -3.2 ps (SS), -8.0 ps (TT), -16.1 ps (FF) from ``scan_in[1]`` and
+       ``scan_in[3]``, 41 endpoints at FF
+     - Hold repair behind the input ports under the shift constraints at
+       cts_repair, grt and eco (13 and 2 BUFx2, and 1 in the ECO); the
+       margin of 10 ps at global route was not enough at FF.
+   * - Slew, SS
+     - 17 pins, worst 394 ps
+     - 8 pins, worst 347 ps at ``_147294_/C``
+     - 20% margin at global route, twice; the rest are AO221x1 drivers on
+       routed nets longer than their global routes. The ECO upsized all
+       five drivers (none left in OpenROAD) but did not route.
+   * - Clock slew, TT
+     - pass
+     - 17 pins over 60 ps, worst 82 ps at ``hidden_write_data[21]/CLK``
+     - Leaves of the hidden data gate's tree, which ``tree_fix`` did not
+       move; the cause is not traced.
+   * - Port clocks (own)
+     - -131 and -76 ps (gates)
+     - -55.8 ps, one slice gate against the port mean
+     - Slices in the RTL, gates collapsed onto their registers and
+       delayed by clock buffers toward the tree mean; one gate short.
+   * - DRC, LVS
+     - pass
+     - pass
+     - 
