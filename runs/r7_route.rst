@@ -249,3 +249,16 @@ By class, r6 against r7 (sign-off, extracted; the worst path of each):
      - pass
      - pass
      - 
+
+Open after r7
+-------------
+
+- The ECO route: keeping changed cells a site clear did not prevent
+  DRT-1231, and the retry rerouted the whole die without converging. The
+  next run needs hold at FF and shift hold met with margin at global route,
+  so that the routed database needs no ECO.
+- ``cts_repair`` inserted 1,463 hold buffers (r6: 751). The output
+  registers now clock after the ring that feeds them, which is the likely
+  cause; it was not traced path by path.
+- Clock slew at TT on the hidden data gate's leaves, new in r7, not traced.
+- One output slice gate 5.8 ps beyond the port clock limit at SS.
