@@ -176,15 +176,37 @@ $(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/grt.odb FORCE
 $(BUILD_DIR)/drt.odb: $(BUILD_DIR)/drt.inputs | $(FAST_CELL_LIBS)
 	$(call run_openroad,drt,$(DRT_THREADS))
 
-# Extraction runs in a session of its own, since it drops the router's
-# patches from the database it reads.
-$(BUILD_DIR)/drt.spef: $(BUILD_DIR)/drt.odb flow/extract.tcl
+# Extraction of the routed stages runs in a session of its own, since it
+# drops the router's patches from the database it reads.
+EXTRACTED_STAGES := drt clock_split
+$(foreach stage,$(EXTRACTED_STAGES),$(BUILD_DIR)/$(stage).spef): $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb flow/extract.tcl
 	@mkdir -p $(BUILD_DIR)/logs
-	EXTRACT_STAGE=drt $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS) flow/extract.tcl \
-	  > $(BUILD_DIR)/logs/extract_drt.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/extract_drt.log; exit 1; }
+	EXTRACT_STAGE=$* $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS) flow/extract.tcl \
+	  > $(BUILD_DIR)/logs/extract_$*.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/extract_$*.log; exit 1; }
 
-$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt.spef FORCE
-	$(call record_inputs,$(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt.spef flow/eco.tcl flow/vt_swap.tcl $(HOLD_HELPERS) $(COMMON) $(FUNC_SDC),THREADS=$(DRT_THREADS))
+# Clock split: clock pins over the slew aim at TT, at the far end of long
+# wires, get a buffer beside them, and the nets that changed are routed
+# again. Its extraction serves the clock and timing ECOs, which change no
+# wire.
+$(BUILD_DIR)/clock_split.inputs: $(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt.spef FORCE
+	$(call record_inputs,$(BUILD_DIR)/drt.odb $(BUILD_DIR)/drt.spef flow/clock_split.tcl flow/route_eco.tcl \
+	  scripts/port_registers.tcl $(COMMON) $(FUNC_SDC),THREADS=$(DRT_THREADS))
+
+$(BUILD_DIR)/clock_split.odb: $(BUILD_DIR)/clock_split.inputs | $(TYPICAL_CELL_LIBS)
+	$(call run_openroad,clock_split,$(DRT_THREADS))
+
+# Clock ECO: flavour swaps in the clock tree on the routed extraction bring
+# the port registers and SRAM clock pins inside their windows and lower
+# clock slews. No wire changes.
+$(BUILD_DIR)/clock_eco.inputs: $(BUILD_DIR)/clock_split.odb $(BUILD_DIR)/clock_split.spef FORCE
+	$(call record_inputs,$(BUILD_DIR)/clock_split.odb $(BUILD_DIR)/clock_split.spef flow/clock_eco.tcl flow/vt_swap.tcl \
+	  scripts/port_registers.tcl scripts/clock_arrival.tcl $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+
+$(BUILD_DIR)/clock_eco.odb: $(BUILD_DIR)/clock_eco.inputs | $(FAST_CELL_LIBS) $(TYPICAL_CELL_LIBS)
+	$(call run_openroad,clock_eco)
+
+$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/clock_eco.odb $(BUILD_DIR)/clock_split.spef FORCE
+	$(call record_inputs,$(BUILD_DIR)/clock_eco.odb $(BUILD_DIR)/clock_split.spef flow/eco.tcl flow/vt_swap.tcl flow/route_eco.tcl $(HOLD_HELPERS) $(COMMON) $(FUNC_SDC),THREADS=$(DRT_THREADS))
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs | $(FAST_CELL_LIBS)
 	$(call run_openroad,eco,$(DRT_THREADS))
@@ -283,7 +305,7 @@ $(BUILD_DIR)/reports/route.png: $(BUILD_DIR)/final.odb flow/route_image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -no_init flow/route_image.tcl > $(BUILD_DIR)/logs/route_image.log 2>&1
 	@test -s $@ || { tail -n 20 $(BUILD_DIR)/logs/route_image.log; exit 1; }
 
-.PHONY: synth floorplan tapcell pdn scan global_place stitch place place_repair cts tree_fix sram_clocks cts_repair grt drt eco final gds views check-floorplan ci-flow clean
+.PHONY: synth floorplan tapcell pdn scan global_place stitch place place_repair cts tree_fix sram_clocks cts_repair grt drt clock_split clock_eco eco final gds views check-floorplan ci-flow clean
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 tapcell: $(BUILD_DIR)/tapcell.odb
@@ -299,6 +321,8 @@ sram_clocks: $(BUILD_DIR)/sram_clocks.odb
 cts_repair: $(BUILD_DIR)/cts_repair.odb
 grt: $(BUILD_DIR)/grt.odb
 drt: $(BUILD_DIR)/drt.odb
+clock_split: $(BUILD_DIR)/clock_split.odb
+clock_eco: $(BUILD_DIR)/clock_eco.odb
 eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/reports/route.png
 gds: $(BUILD_DIR)/final.gds

@@ -3,7 +3,8 @@
 set ::corners {slow fast}
 set ::clock_tree_built 1
 source flow/common.tcl
-load_checkpoint drt
+# The clock ECO's database, whose wires are the router's
+load_checkpoint clock_eco
 
 set block [ord::get_db_block]
 
@@ -90,10 +91,11 @@ proc abutting_changed {changed} {
 }
 
 foreach corner $::corners {
-  read_spef -corner $corner $build/drt.spef
+  read_spef -corner $corner $build/clock_split.spef
 }
 source flow/vt_swap.tcl
 source flow/shift_hold.tcl
+source flow/route_eco.tcl
 
 set timing [report_file eco_timing.txt]
 report_worst_slack -max > $timing
@@ -228,22 +230,9 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
   }
 }
-foreach inst $changed {
-  dpl::set_padding_inst $inst 1 1
-}
-detailed_placement
-foreach inst $changed {
-  dpl::set_padding_inst $inst 0 0
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
+legalize_changed $changed
 set crowded [abutting_changed $changed]
 puts "ECO: [llength $changed] cells added or resized, [llength $crowded] of them abutting an unchanged cell"
 if {[llength $crowded]} {
@@ -268,55 +257,8 @@ dict for {name net} $nets {
 }
 global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
 
-# Should the router still find a pin without an access point (DRT-1231), the
-# wires of the nets that it names are destroyed as well and it runs again,
-# up to twice. The message names the pin only in the log, which the stage's
-# make recipe writes to logs/eco.log.
-proc route_eco {} {
-  set log $::build/logs/eco.log
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set start [expr {[file exists $log] ? [file size $log] : 0}]
-    if {![catch {detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter 64 -verbose 1} message]} {
-      return
-    }
-    if {![string match *DRT-1231* $message] || $attempt == 3 || ![file exists $log]} {
-      error $message
-    }
-    set in [open $log]
-    seek $in $start
-    set lines [split [read $in] "\n"]
-    close $in
-    set nets {}
-    foreach line $lines {
-      if {![string match *DRT-1231* $line]} continue
-      foreach token [regexp -all -inline {\S+/\S+} $line] {
-        set token [string trimright $token ".,;:"]
-        set slash [string last / $token]
-        set inst [[ord::get_db_block] findInst [string range $token 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          dict set nets [[$iterm getNet] getName] [$iterm getNet]
-        }
-      }
-    }
-    if {![dict size $nets]} {
-      error "DRT-1231, and no pin found in the log's DRT-1231 lines: $message"
-    }
-    puts "ECO: DRT-1231 on [join [dict keys $nets] {, }]; their wires are destroyed and the route runs again"
-    global_route -start_incremental
-    dict for {name net} $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
-  }
-}
-
 if {[llength $changed]} {
-  route_eco
+  route_eco eco
 }
 if {![design_is_routed]} {
   error "nets are left unrouted after the ECO"
