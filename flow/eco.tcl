@@ -192,28 +192,37 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Setup is mended by sizing and Vt swaps alone. Rebuffering builds its trees
-# from global routes, which a routed database loaded from disk lacks
-# (RSZ-0074 on r3).
+# Only the classes that the swaps left open are repaired. Setup is mended
+# by sizing and Vt swaps alone. Rebuffering builds its trees from global
+# routes, which a routed database loaded from disk lacks (RSZ-0074 on r3).
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_utilization 78
-repair_timing -hold -hold_margin 3 -max_utilization 80 -max_buffer_percent 20
+if {"setup" in $still_open} {
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_utilization 78
+}
+if {"hold" in $still_open} {
+  repair_timing -hold -hold_margin 3 -max_utilization 80 -max_buffer_percent 20
+}
 
 # Slew: each pin over its limit gets a stronger driver. repair_design would
 # rebuffer from global routes, which the routed database lacks, and r6's
 # misses were x1 drivers on routed nets longer than their global routes.
 # The scan ports' case analysis is lifted, as at global route.
-set slew_report [report_file eco_slew.txt]
-file delete $slew_report
-unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
-upsize_slew_drivers 3 $slew_report
-read_constraints $func_sdc
+if {"slew" in $still_open} {
+  set slew_report [report_file eco_slew.txt]
+  file delete $slew_report
+  unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
+  upsize_slew_drivers 3 $slew_report
+  read_constraints $func_sdc
+}
 
 # Hold in scan shift behind scan_in and the reset ports, on the extracted
-# parasitics of the rest (the new nets are unannotated)
-set shift_report [report_file eco_shift_hold.txt]
-file delete $shift_report
-repair_shift_port_hold 3 $shift_report 12 BUFx2_ASAP7_75t_R {}
+# parasitics of the rest (the new nets are unannotated). A shift hold miss
+# that starts elsewhere is not repaired here (r9) and stays open.
+if {"shift_hold" in $still_open} {
+  set shift_report [report_file eco_shift_hold.txt]
+  file delete $shift_report
+  repair_shift_port_hold 3 $shift_report 12 BUFx2_ASAP7_75t_R {}
+}
 
 # Unchanged cells stay where they are, so that only new and resized cells
 # move in legalization. In r6, the router then stopped with DRT-1231 (no

@@ -9,7 +9,7 @@ SPEF ?= $(BUILD_DIR)/final.spef
 # databases only, and the port clock check says so in its result line.
 METRICS_PARASITICS ?= spef
 METRICS_CLOCKS ?= propagated
-PORT_CLOCK_CORNERS ?= SS FF
+PORT_CLOCK_CORNERS ?= SS TT FF
 
 metrics_openroad = $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS)
 metrics_spef = $(if $(filter spef,$(METRICS_PARASITICS)),$(SPEF))
