@@ -234,12 +234,35 @@ if {"shift_hold" in $still_open} {
 # the router stopped in its third pass with DRT-1231 on the SI pins of two
 # untouched flops, and route_eco below routed again; that route started
 # over the whole die and stayed at 1,069 violations after 64 passes.
+# A cell that repair_timing gave another flavour of the same footprint
+# keeps its place and its wires (on r10 its one setup move was such a swap,
+# which sent the whole die to the router); only new cells and cells of
+# another size count as changed.
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
     lappend changed $inst
+  } elseif {[dict get $before $name] ne $master} {
+    if {[same_footprint [dict get $before $name] $master]} {
+      incr swapped
+    } else {
+      lappend changed $inst
+    }
   }
+}
+puts "ECO: repair gave $swapped cells another flavour of the same footprint"
+if {![llength $changed]} {
+  puts "ECO: no cell added or resized, no routing"
+  report_worst_slack -max >> $timing
+  report_worst_slack -min >> $timing
+  report_tns >> $timing
+  puts [exec cat $timing]
+  connect_supplies
+  save_checkpoint eco
+  exit
 }
 legalize_changed $changed
 set crowded [abutting_changed $changed]
