@@ -110,6 +110,18 @@ Stages
      - ``flow/drt.tcl``
      - ``drt.odb``
      - ``drt_drc.rpt``, ``drt_antennas.txt``
+   * - ``clock_split``
+     - ``flow/clock_split.tcl``
+     - ``clock_split.odb``, ``clock_split.spef``
+     - ``clock_split.txt``, ``clock_split_drc.rpt``
+   * - ``clock_eco``
+     - ``flow/clock_eco.tcl``
+     - ``clock_eco.odb``
+     - ``clock_eco.txt``
+   * - ``eco``
+     - ``flow/eco.tcl``
+     - ``eco.odb``
+     - ``eco_vt.txt``, ``eco_timing.txt``
    * - ``final``
      - ``flow/final.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
@@ -252,6 +264,33 @@ platform's rules. ASAP7 has one set of rules, so one SPEF serves every
 corner. The GDS is streamed by KLayout from the DEF with the platform's layer
 map and the three cell libraries' layouts. The SRAMs have no layout, so
 their cells stay empty.
+
+Two clock stages follow the router, because the tree is built and balanced
+on placement estimates, which put clock arrivals about 30 ps late on
+average, with about 9 ps of spread a gate, against the routed extraction
+(r8). ``flow/clock_split.tcl`` reads the routed extraction at TT and gives
+each group of register clock pins over 57 ps of slew (limit 60) a buffer of
+its driver's kind beside them, fed from the old net; such pins hang at the
+far end of a long wire, where a stronger or faster driver does not reach
+them (r8: 71.2 ps at the pins, 23 ps at the driver). It then routes the two
+nets again through ``route_eco`` (``flow/route_eco.tcl``); with nothing to
+split it routes nothing. ``flow/clock_eco.tcl`` reads the new extraction
+at SS, TT and FF and swaps the flavour of clock buffers and clock gates,
+which changes no wire, until every port register lies within 45 ps of the
+register mean and of the port registers' mean at every corner (limit 50),
+every SRAM clock pin at least 3 ps ahead of the register mean, and every
+clock pin under 57 ps at TT. Each swap is tried on the timer and kept only
+if the total excess over these aims falls; a cell is tried only if at most
+48 clock pins lie below it, so that the register means stay put. The
+arrivals are read as the sign-off command reads them, midway between early
+and late; on r8 they matched its figures to 0.1 ps.
+
+Detailed routing on a routed database routes the whole die again from the
+global routes: OpenROAD's detailed router keeps no wire of a database read
+from disk as it stands. On r10 the split's route first stopped on DRT-1231
+at an SE pin far from both new buffers, so the cause is not the new cells'
+placement; the retry, which destroys that net's wires too, then routed the
+whole die clean in 43 minutes with 35.8 GB at its peak.
 
 ``flow/eco.tcl`` is a timing ECO on the routed database: it reads the SPEF
 that ``flow/extract.tcl`` writes in a session of its own (extraction drops

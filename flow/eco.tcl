@@ -195,6 +195,10 @@ foreach inst [$block getInsts] {
 # Only the classes that the swaps left open are repaired. Setup is mended
 # by sizing and Vt swaps alone. Rebuffering builds its trees from global
 # routes, which a routed database loaded from disk lacks (RSZ-0074 on r3).
+# The global router must follow the edits: without it, repair_timing's
+# first flavour swap stopped the session in the router's callback (r10).
+# With it, a swap destroys the wires of the cell's nets (r10: three nets
+# left open in the GDS), so such nets are routed below.
 global_route -start_incremental
 if {"setup" in $still_open} {
   repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_utilization 78
@@ -254,8 +258,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: repair gave $swapped cells another flavour of the same footprint"
-if {![llength $changed]} {
-  puts "ECO: no cell added or resized, no routing"
+if {![llength $changed] && [design_is_routed]} {
+  puts "ECO: no cell added or resized and every net keeps its wires: no routing"
   report_worst_slack -max >> $timing
   report_worst_slack -min >> $timing
   report_tns >> $timing
@@ -289,9 +293,7 @@ dict for {name net} $nets {
 }
 global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
 
-if {[llength $changed]} {
-  route_eco eco
-}
+route_eco eco
 if {![design_is_routed]} {
   error "nets are left unrouted after the ECO"
 }

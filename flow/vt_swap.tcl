@@ -185,34 +185,36 @@ proc output_slew {inst} {
 }
 
 # Setup: on each path under the margin, the cell with the largest delay
-# that can still go faster does, one a path a round. The paths are read
-# whole before any swap, since a swap invalidates the timer's paths.
+# that can go faster does, one a path a round. A cell that has no faster
+# flavour of its footprint, or whose swap the timer cannot take, gives way
+# to the next largest (r10: a path whose largest stayed put ended the
+# repair one endpoint short). The paths are read whole before any swap,
+# since a swap invalidates the timer's paths.
 proc vt_repair_setup {margin rounds out} {
   set swaps 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set choices {}
     foreach pins [failing_paths max $margin] {
-      set best ""
+      set ranked {}
       foreach entry [path_cells $pins max] {
         lassign $entry inst delay
         if {[vt_neighbour [[$inst getMaster] getName] 1] eq ""} continue
-        if {$best eq "" || $delay > [lindex $best 1]} {
-          set best [list $inst $delay]
-        }
+        lappend ranked [list $inst $delay]
       }
-      if {$best ne ""} {
-        lappend choices [lindex $best 0]
-      }
+      lappend choices [lmap entry [lsort -real -decreasing -index 1 $ranked] {lindex $entry 0}]
     }
     set done [dict create]
-    foreach inst $choices {
-      if {[dict exists $done [$inst getName]]} continue
-      set old [swap_vt $inst 1]
-      if {$old ne ""} {
-        dict set done [$inst getName] 1
-        puts $out [format "setup  round %2d  %-50s %s -> %s" $round [$inst getName] $old [[$inst getMaster] getName]]
-        flush $out
-        incr swaps
+    foreach candidates $choices {
+      foreach inst $candidates {
+        if {[dict exists $done [$inst getName]]} break
+        set old [swap_vt $inst 1]
+        if {$old ne ""} {
+          dict set done [$inst getName] 1
+          puts $out [format "setup  round %2d  %-50s %s -> %s" $round [$inst getName] $old [[$inst getMaster] getName]]
+          flush $out
+          incr swaps
+          break
+        }
       }
     }
     if {![dict size $done]} break
