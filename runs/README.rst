@@ -429,3 +429,6 @@ Records
 - ``r9_route.rst``: ``tree_fix`` aimed at the register mean with lower
   split thresholds, for r8's clock misses; setup at global route fell to
   -4.4 ps, and the ECO's route stopped on DRT-1231 as in r7.
+- ``r10_route.rst``: r8's flow with ``clock_split`` and ``clock_eco`` on
+  the routed database, built from a clean clone; every sign-off check
+  passed but two stale pending rows, now removed.
