@@ -369,13 +369,15 @@ ci: test-model
 # and the project's own checks. Every step runs, and any that does not pass
 # fails the target at the end. Only SIGNOFF PASS counts as signed off.
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 OWN_CHECKS := check-utilization check-vt check-port-clocks check-scan check-reset-x check-power
 
 .PHONY: signoff signoff-run
 signoff-run: $(BUILD_DIR)/final.gds
 	@mkdir -p build
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log
 	@tail -n 1 build/signoff.log | grep -q '^SIGNOFF PASS'
 
 signoff: $(BUILD_DIR)/final.gds
