@@ -102,21 +102,70 @@ peak).
 Sign-off
 --------
 
-``make signoff`` in the clean clone ran ``signoff run`` on r10's final
-database with 098e9cf's ``signoff/pending``, which still held r8's two
-clock rows: SIGNOFF FAIL, 27 passed, and the only failed items were those
-two rows, because nothing fails under them any more ("remove the row").
-Every clock item passed: port skew 45.1 ps at SS, 43.7 at TT and 44.5 at
-FF (0 of 632 port registers over 50 ps, worst ``u_weight_in.accepted``),
-clock slew at TT 50.8 ps at ``grad_tdata[53]`` (limit 60). Slack passed:
-setup at SS +1.65 ps (lane group B, ``use_feedback[11]`` to
-``g_lane[2].u_add.mid_addend_high[9]``), hold +1.0 ps; electrical
-(slew 302 ps at SS, limit 320), DRC, LVS, routing, parasitics, IR drop
-(VDD 0.66%, VSS 0.69%), power (76.73 mW at TT on the workload, 58.11 mW of
-it in the SRAMs), equivalence, gate-level simulation, bench, coverage and
-mutants passed. The rows are now removed and ``signoff/pending`` is empty;
-a whole run with the empty list was started and had not finished when
-this record was written, so r10 is not yet recorded as SIGNOFF PASS.
+r10 was built twice from an empty build folder with the same thread
+counts, first in a clean clone of 098e9cf and then in the main checkout at
+96ba1b3 (``make gds``, 17:42 to 20:16 UTC, 2 h 34 min). The second build
+repeated the first stage for stage: global route +9.71 / +4.34 ps, the
+same split, the same 20 clock swaps and 24 ECO swaps, and a layout picture
+identical to the byte. The sign-off of the clean clone ran with 098e9cf's
+``signoff/pending``, which still held r8's two clock rows, and failed only
+on those rows ("nothing fails under the row: remove the row").
+
+With the rows removed and ``signoff/pending`` empty, ``make signoff
+SIGNOFF_FLAGS=--record`` at commit 4927123 ran ``signoff run
+signoff/issime_fce.toml -j 8 --record`` on the second build's final
+database in 1,833 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS issime_fce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_row_cycles=4096 bench_idle_end_ns=4123 synth_cells=83179 die_area_um2=68797
+     core_area_um2=67364 cell_area_um2=12370 wire_length_um=7.1564e+05 power_mw=76.728 period_ns=1
+     setup_slack_ns=0.001653 hold_slack_ns=0.001008 timed_endpoints=49464 exceptions=17
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - r8
+     - r10
+     - Worst item in r10
+   * - Setup, func, SS
+     - +1.3 ps
+     - +1.65 ps
+     - ``u_lane_group_b.use_feedback[11]`` to
+       ``g_lane[2].u_add.mid_addend_high[9]``
+   * - Hold, func and shift
+     - +1.0 ps
+     - +1.0 ps at FF, +6.8 at TT, +12.7 at SS
+     - ``u_grad_out.g_stage[3].part[8]`` to ``grad_tdata[200]`` (FF)
+   * - Port skew, func, ``core_clk``
+     - 56.3 ps at SS, 97 registers over
+     - 45.1 / 43.7 / 44.5 ps at SS / TT / FF, none over
+     - ``u_weight_in.accepted`` (limit 50 ps)
+   * - Clock slew at TT
+     - 71.2 ps, 11 pins over
+     - 50.8 ps, none over
+     - ``grad_tdata[53]`` (limit 60 ps)
+   * - Data slew and capacitance at SS
+     - met
+     - 302.1 ps, 15.3 fF
+     - limits 320 ps and 23.04 fF
+   * - Static IR drop
+     - 0.663% / 0.687%
+     - 0.663% / 0.687%
+     - VDD at ``u_hidden_buf2.u_clock_gate.u_icg``, VSS at
+       ``delaybuf_26_core_clk`` (limit 3%)
+   * - DRC, LVS, routing
+     - pass
+     - pass
+     - 258 deck rules, 0 opens of 89,358 nets, 0 nets above M7
+
+The worst hold path at SS runs from ``grad_tdata[134]`` to the scan input
+of ``grad_tuser`` (+12.7 ps, the same in shift mode), and the minimum period
+of the SRAMs leaves 0.843 ns. The TT power of the workload is 76.73 mW, of
+which 58.11 mW is the ten SRAMs as the sign-off command counts them (every
+macro accessed every cycle).
 
 Own checks
 ----------
