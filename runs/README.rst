@@ -7,12 +7,12 @@ are at the slow corner (SS, 0.63 V, 100 C) and hold figures at SS and FF, in
 derates. Up to placement the clocks are ideal. Rows marked "repaired" are
 after the ``place_repair`` stage. r3 rows after the clock tree use propagated
 clocks, placement estimates after the tree and global-route parasitics at
-global route, and so do r4 to r8. Cells count standard cells with the taps
+global route, and so do r4 to r10. Cells count standard cells with the taps
 (7,630 up to r6), and without fill, unless a row says otherwise. The r3, r6
 and r7 final rows come from the whole sign-off run on the router's database
-(before the ECO), and r8's from the sign-off run after its ECO, with
-extracted parasitics; their hold column is the worst of SS and FF. r7 and
-r8 are on the 1.6:1 outline, the runs before them on 1.78:1.
+(before the ECO), and r8's and r10's from the sign-off run after their ECOs,
+with extracted parasitics; their hold column is the worst of SS and FF. r7 to
+r10 are on the 1.6:1 outline, the runs before them on 1.78:1.
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +337,29 @@ r8 are on the 1.6:1 outline, the runs before them on 1.78:1.
      - n/a
      - n/a
      - n/a
+   * - r10
+     - e6edbe3
+     - global route, repaired (from synthesis, empty build folder; as r8)
+     - +9.7
+     - 0
+     - +4.3 ps
+     - 0
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+   * - r10
+     - e6edbe3
+     - final after ``clock_split``, ``clock_eco`` and the ECO (24 flavour
+       swaps, no routing), extracted (sign-off, SIGNOFF PASS)
+     - +1.65
+     - 0
+     - +1.0 ps (all modes and corners)
+     - 0
+     - 0 router violations, DRC pass
+     - 88,289 without taps
+     - 12,370
+     - 55.6%
 
 RTL freeze
 ----------
@@ -430,5 +453,6 @@ Records
   split thresholds, for r8's clock misses; setup at global route fell to
   -4.4 ps, and the ECO's route stopped on DRT-1231 as in r7.
 - ``r10_route.rst``: r8's flow with ``clock_split`` and ``clock_eco`` on
-  the routed database, built from a clean clone; every sign-off check
-  passed but two stale pending rows, now removed.
+  the routed database, built twice from an empty build folder; SIGNOFF
+  PASS with an empty pending list, and every own check passes.
+- ``release-1.0.rst``: the release run of 1.0, its times and figures.

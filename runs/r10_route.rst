@@ -170,6 +170,50 @@ macro accessed every cycle).
 Own checks
 ----------
 
-``make signoff`` went on to the views and the own checks after the
-sign-off run; they had not finished when this record was written, and
-their results are not given here.
+``make signoff`` ran the views and the own checks after the sign-off run,
+on the same database, and every step passed (20:21 to 21:27 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-utilization``
+     - 55.6% of the L, every instance inside it
+   * - ``check-vt``
+     - SLVT 10.9% of 88,289 cells (limit 35%), 8.6% of the cell area
+   * - ``check-port-clocks``
+     - SS, TT and FF pass; port registers 45.1 / 43.7 / 44.5 ps after the
+       tree mean at worst (``u_weight_in``), SRAM clock pins 13.2 to
+       55.5 ps (SS), 10.1 to 42.5 ps (TT) and 5.1 to 34.6 ps (FF) before it
+   * - ``check-scan``
+     - 9 chains, 11,206 scan flip-flops, 1,638 core and 407 fabric shift
+       cycles, every bit out as shifted in
+   * - ``check-reset-x``
+     - the 6 control outputs known and idle after reset
+   * - ``check-power``
+     - full load 23.573 mW, 4 of 8 masked 14.120 mW (59.9%, limit 60%),
+       idle 2.248 mW (9.5%, limit 15%)
+   * - ``check-sdc-views``
+     - 6 modes and corners, every total, 696 ports and 25,785 (func) or
+       25,795 (shift) endpoints agree within 0.01 ps
+   * - ``check-views``
+     - 694 signal and 2 supply pins alike in the LEF, the three models, the
+       netlist, the six SDC views and the interface specification; 92 port
+       arcs of the SS model within 0.001 ps of the block's own STA
+
+The half-load ratio stays at 59.9%, as in r8 (full load 23.543 mW there).
+
+Hold buffers
+------------
+
+``make hold-buffers`` traced the 2,076 hold buffers of the final database
+(1,970 from ``cts_repair``, 106 from ``grt``) in 845 chains. 1,341 sit on the
+paths from ``weight_tdata`` and ``hidden_tdata`` to their first registers,
+about six BUFx2 a bit. Our STA at FF shows why on ``weight_tdata[71]``: the
+input delay of 0 ps counts from the register mean at its early arrival
+(218.1 ps), while the capturing register in the ``u_weight_in`` data branch
+clocks at 269.9 ps late, and 8 ps of uncertainty and 5.5 ps of hold time
+come on top. Of the rest, 265 end at the dHidden SRAMs' write-data pins or
+at the logic beside them, 230 at the output stage (``u_grad_out`` and the
+output registers) and 128 at scan inputs.
