@@ -471,6 +471,15 @@ widened to r6's 350.460 um)::
      openroad -no_splash -exit tests/faults/break_floorplan.tcl
    make check-floorplan CHECK_DB=build/broken.odb
 
+``make hold-buffers`` reports the hold buffers of a database
+(``HOLD_ODB``, the final one by default) by the paths they serve. It
+follows each chain of ``hold<n>`` buffers back to its launch pin and
+forward to its capture pins, and groups the chains by unit and pin kind
+(data, scan input, SRAM input). It reads no Liberty, so it takes seconds,
+and it fails on a database without hold buffers (``cts.odb``). On r10's
+final database it found 2,076 buffers, 1,341 of them behind
+``weight_tdata`` and ``hidden_tdata``.
+
 Constraints
 -----------
 
