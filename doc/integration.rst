@@ -7,16 +7,19 @@ is seen at the ports and registers is specified in the Issime-FCE interface
 specification. These notes give what the chip needs to place, feed, clock and
 test the block.
 
-Every figure below comes from run r8 and from the sign-off run on it, unless
-it is marked as r7's. r8 is RTL e6edbe3 on r7's placement, with the flow at
-commit 44b77a8 from the clock tree to global route and at cfd7c4c for the ECO.
-The ECO of r8 met setup and hold with 26 threshold-voltage swaps and needed no
-routing, so r8's final database is the ECO's. r8 is not signed off. Its
-sign-off run failed on the clocks, while slack and the electrical checks
-passed, with setup slack of +1.3 ps and hold slack of +1.0 ps over both modes
-and all corners (the open items are listed at the end). The tables are written
-by ``make power-table``, ``make ir-table`` and ``make interface-timing``, and
-the figures here should be replaced with theirs for each new run.
+Every figure below comes from run r10 and from the sign-off run on it. r10 is
+RTL e6edbe3 with the flow at commit 098e9cf. It runs r8's flow to detailed
+route, then the ``clock_split`` and ``clock_eco`` stages on the routed
+database, and last an ECO, which met setup and hold with 24 threshold-voltage
+swaps and needed no routing. r10's final database is therefore the ECO's. It
+was built by ``make gds`` from an empty build folder, and ``make signoff`` at
+commit 4927123 ran the sign-off command on it. The sign-off run gave SIGNOFF
+PASS with 28 checks passed and nothing held pending, with setup slack of
++1.65 ps and hold slack of +1.0 ps over both modes and all corners. The views
+and the project's own checks, which the same ``make signoff`` ran afterwards,
+passed too. The tables are written by ``make power-table``, ``make ir-table``
+and ``make interface-timing``, and the figures here should be replaced with
+theirs for each new run.
 
 Views
 -----
@@ -47,10 +50,18 @@ The SDC views stand alone. Each port delay is the interface's budget plus
 the clock arrival, at that corner, of the register whose arrival lies
 nearest the mean, which is where the block's own constraints count the
 budgets from. ``make check-sdc-views`` times the block once with the
-project's constraints and once with each view. On r7 the two agree in every
-mode and corner within 0.001 ps in worst slack, TNS, the endpoint counts and
-the slack of each port. This comparison and the views check
-(``make check-views``) were run on r7 only. Neither has been run on r8.
+project's constraints and once with each view. On r10 the two agree in every
+mode and corner within 0.01 ps in the worst slack and total negative slack of
+setup and hold, in the endpoint counts, and in the slack of each of the 696
+ports and of every endpoint (25,785 in functional mode and 25,795 in shift
+mode). ``make check-views`` was run on r10 as well. It compares the pins of
+the LEF, the three timing models, the netlist, the six SDC views and the
+interface specification, checks the LEF's outline, notch and obstructions,
+and checks that every delay of the models grows from FF to SS (the SS delays
+of r10 are 1.55 to 1.94 times the FF ones). It also compares 92 setup, hold
+and clock-to-output arcs of the SS model, at 30 chosen ports, with our own
+timing of the block at SS, and on r10 they agree within 0.001 ps. Both checks
+passed on r10.
 
 The LEF's SIZE is the full rectangle, 331.776 x 207.360 um. Its
 obstructions cover the L only, in two rectangles on M1 to M8 and on the six
@@ -59,11 +70,11 @@ notch holds no obstruction and no pin, so chip wires may cross it. The L is
 also given as OVERLAP geometry, the LEF construct for a rectilinear macro,
 with the rectangles 0 0 331.776 123.930 and 0 123.930 215.676 207.360. In
 a small test chip, OpenROAD's placement check accepted a cell in the notch
-and flagged one over the L; global placement and routing into the notch
-were not tried. The kit's technology LEF has its OVERLAP
-layer commented out, so the chip must enable the three lines of that layer
-in the technology LEF it reads; without them OpenROAD warns (ODB-0176),
-drops the OVERLAP shapes and reads the rest of the abstract.
+and flagged one over the L. Global placement and routing into the notch
+were not tried. The kit's technology LEF has its OVERLAP layer commented
+out, so the chip must enable the three lines of that layer in the technology
+LEF it reads. Without them OpenROAD warns (ODB-0176), drops the OVERLAP
+shapes and reads the rest of the abstract.
 
 Each timing model was written in a session with its own corner alone, so the
 FF model has the fast clock-to-output that chip-level hold needs. The models
@@ -73,15 +84,15 @@ the chip must not derate the block's instance again. They hold no clock
 uncertainty, which the chip applies at the block's pins (at least the
 block's own 30 ps for setup and 8 ps for hold). The clock-to-output arcs are
 the late arrival only, so a chip hold check on a path that starts at a block
-output is optimistic by the spread between early and late arrival (about
-70 ps at SS on ``grad_tdata[0]`` in r7). The clock-to-output arcs count
-from the clock port and so include the block's clock tree. The SRAMs have a typical view only, so their part of each path is
-the same at every corner.
+output is optimistic by the spread between early and late arrival (see Open
+items). The clock-to-output arcs count from the clock port and so include
+the block's clock tree. The SRAMs have a typical view only, so their part of
+each path is the same at every corner.
 
 Outline and notch
 -----------------
 
-In r8 the die is 331.776 x 207.360 um (68,797 um2), and the core area runs
+In r10 the die is 331.776 x 207.360 um (68,797 um2), and the core area runs
 from y = 2.160 to 205.200 um over the full width. The northeast corner is
 notched for the core's vector register file. The notch covers x from
 215.676 um and y from 123.930 um up to the die's northeast corner,
@@ -98,7 +109,7 @@ Pins
 ----
 
 Pins were placed by ``flow/floorplan.tcl`` from the data flow and read back
-from r8's database. West and east pins are on M4 and south pins on M5. The
+from r10's database. West and east pins are on M4 and south pins on M5. The
 positions are along the edge, from the die's southwest corner.
 
 .. list-table::
@@ -168,7 +179,7 @@ positions are along the edge, from the die's southwest corner.
 The weight pins sit in the gap between the two weight buffers. The low hidden
 half faces channel A and the high half channel B. The gradient and loss pins
 lie below the notch. Signals inside the block use M1 to M7, and the sign-off
-run of r8 found no net above M7.
+run of r10 found no net above M7.
 
 Supplies
 --------
@@ -209,13 +220,15 @@ The grid of ``flow/pdn.tcl`` is:
      - 21.6
      - Straps, and the block's supply pins
 
-In r8's database the supply pins are the M8 straps, ten for each net. VDD
-straps are centred at y = 7.360 + 21.6 k um and VSS straps at
-y = 4.160 + 21.6 k um, for k = 0 to 9. The six lower pairs run the full width,
-and the four pairs above the notch's lower edge end at x = 214.676 um, 1 um
-short of the notch. The database also holds supply pin shapes at the west and
-east die edges on M1, M2 and M6, where rails and straps end. The IR analysis
-of r8 did not feed the block through them.
+In r10's database each net has 26 supply pin shapes on M8. Ten of them are
+the M8 straps. VDD straps are centred at y = 7.360 + 21.6 k um and VSS straps
+at y = 4.160 + 21.6 k um, for k = 0 to 9. The six lower pairs run the full
+width, and the four pairs above the notch's lower edge end at x = 214.676 um,
+1 um short of the notch. The other 16 shapes are pieces 0.040 um long at the
+die edge, at the west end of every strap and at the east end of the six
+full-width ones, and they lie on the straps. The database also holds supply
+pin shapes at the west and east die edges on M1, M2 and M6, where rails and
+straps end. The IR analysis of r10 did not feed the block through them.
 
 The chip grid must come down onto every M8 strap of both nets, with M9 straps
 across the block and V8 vias on each M8 strap along its length, because the
@@ -229,41 +242,41 @@ IR drop
 The specification allows 3% of static IR drop per rail from bump to cell, and
 the drops of the levels add. We take 1% of it inside the block, measured from
 the M8 straps, so the core and die grid above must stay within 2%. The
-sign-off run of r8 measured:
+sign-off run of r10 measured:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Worst drop (r8)
+     - Worst drop (r10)
      - Where (um)
      - Cells at that node
    * - VDD
      - 0.663% (4.64 mV)
-     - (104.06, 75.33) and (104.52, 75.33)
-     - ``hidden_read_addr[0]$_DFF_P_``, ``wire24607``
+     - (104.41, 85.59)
+     - ``u_hidden_buf2.u_clock_gate.u_icg``
    * - VSS
      - 0.687% (4.81 mV)
      - (212.98, 67.50) and (213.08, 67.50)
      - ``_120548_``, ``delaybuf_26_core_clk``
 
-In r8 the worst nodes of the two rails lie far apart. The average drop is
+In r10 the worst nodes of the two rails lie far apart. The average drop is
 1.02 mV on VDD and 1.09 mV on VSS. At the macros' own supply pins it is 3.1 to
 4.5 mV.
 
-The analysis of r8 counted 76.7 mW at 0.70 V. Of this, 18.6 mW is
+The analysis of r10 counted 76.7 mW at 0.70 V. Of this, 18.6 mW is
 standard-cell power averaged over the whole sign-off workload (17.0 us,
 including the start and the drain) and 58.1 mW is the ten SRAMs. The sign-off
 command adds the requirement's 5 mW (256x256) and 3 mW (256x128) to each
 macro's own Liberty power, so it counts every macro as accessed in every
 cycle, 6.57 to 6.60 mW (9.4 mA) for each dHidden buffer and 5.29 to 5.31 mW
-(7.6 mA) for each other one. By the requirement's count the SRAMs of r8 draw
+(7.6 mA) for each other one. By the requirement's count the SRAMs of r10 draw
 6.7 mW in the full-load windows.
 
-So in r8 the 1% share is met with 0.31 points to spare, for this load. It is
-not shown at full load. The standard cells of r8 draw 23.5 mW in the steady
+So in r10 the 1% share is met with 0.31 points to spare, for this load. It is
+not shown at full load. The standard cells of r10 draw 23.6 mW in the steady
 full-load windows, 5.0 mW more than the analysis counted, and the IR analysis
-of r8 was made only at the sign-off workload's average power. The generous
+of r10 was made only at the sign-off workload's average power. The generous
 macro count covers far more current than that difference, but not at the same
 places, so the share must be measured again at full-load power before it is
 relied on.
@@ -276,7 +289,7 @@ crossing inside the block ends on a synchronizer or on held data sampled
 after one, so the chip needs no relation between them. Uncertainty is 30 ps
 for setup and 8 ps for hold.
 
-The insertion delays at the register clock pins of r8, from the sign-off run,
+The insertion delays at the register clock pins of r10, from the sign-off run,
 are as follows. Each is midway between the early and late derated arrival.
 
 .. list-table::
@@ -289,34 +302,37 @@ are as follows. Each is midway between the early and late derated arrival.
      - FF (ns)
    * - ``core_clk``
      - 11,059
-     - 0.360 to 0.472
-     - 0.261 to 0.348
-     - 0.205 to 0.284
+     - 0.358 to 0.475
+     - 0.259 to 0.350
+     - 0.203 to 0.286
    * - ``fabric_clk``
      - 157
-     - 0.123 to 0.131
-     - 0.088 to 0.095
-     - 0.068 to 0.074
+     - 0.122 to 0.131
+     - 0.087 to 0.094
+     - 0.067 to 0.074
 
 The budgets below count from the mean clock arrival at the block's registers.
-In r8 it is 0.403, 0.295 and 0.233 ns for ``core_clk`` and 0.126, 0.091 and
-0.071 ns for ``fabric_clk`` at SS, TT and FF. The port registers alone
-average 0.430 ns at SS and 0.249 ns at FF for ``core_clk``, and 0.126 and
+In r10 it is 0.404, 0.295 and 0.234 ns for ``core_clk`` and 0.126, 0.091 and
+0.070 ns for ``fabric_clk`` at SS, TT and FF. The port registers alone
+average 0.429 ns at SS and 0.248 ns at FF for ``core_clk``, and 0.126 and
 0.070 ns for ``fabric_clk``. In functional mode the sign-off run allows each
 ``core_clk`` port register to lie at most 50 ps from the register mean. In
-r8, 97 of them exceed this at SS and one at TT (see open items).
+r10 none of the 632 exceeds this at any corner. The farthest is
+``u_weight_in.accepted``, 45.1 ps from the mean at SS, 43.7 ps at TT and
+44.5 ps at FF. The clock slew at the register clock pins is at most 50.8 ps
+at TT (at ``grad_tdata[53]``), against the sign-off limit of 60 ps.
 
 The SRAM clock pins are clocked ahead of the registers on purpose, and they
-are not in the table. In r8 they come 6.6 to 55.7 ps before the register mean
-at SS. At FF all but one still come before it, but dHidden buffer 1's clock
-pin comes 1.4 ps after it (see open items).
+are not in the table. In r10 every one comes before the register mean at
+every corner, by 13.2 to 55.5 ps at SS, 10.1 to 42.5 ps at TT and 5.1 to
+34.6 ps at FF. The closest at FF is dHidden buffer 1's.
 
 Port timing
 -----------
 
 Each budget is the delay allowed outside the block, counted from the mean
 clock arrival at the block's registers, with a minimum of 0. The slacks are
-the worst of each interface's port paths in r8, from our own timing of the
+the worst of each interface's port paths in r10, from our own timing of the
 final database with its SPEF and the functional constraints, one corner a
 session. Setup is worst at SS and hold at FF at every interface.
 
@@ -333,70 +349,84 @@ session. Setup is worst at SS and hold at FF at every interface.
      - Input
      - 130
      - 0.500
-     - 0.040
-     - 0.008
+     - 0.043
+     - 0.011
    * - Weight in
      - Output (``weight_tready``)
      - 1
      - 0.500
-     - 0.151
+     - 0.150
      - 0.145
    * - Hidden in
      - Input
      - 130
      - 0.450
-     - 0.086
-     - 0.011
+     - 0.087
+     - 0.012
    * - Hidden in
      - Output (``hidden_tready``)
      - 1
      - 0.450
      - 0.315
-     - 0.086
+     - 0.084
    * - Gradient out
      - Input (``grad_tready``)
      - 1
      - 0.450
-     - 0.045
-     - 0.021
+     - 0.061
+     - 0.023
    * - Gradient out
      - Output
      - 259
      - 0.450
-     - 0.288
-     - 0.054
+     - 0.276
+     - 0.058
    * - Loss out
      - Input (``loss_ready``)
      - 1
      - 0.400
      - 0.171
-     - 0.015
+     - 0.017
    * - Loss out
      - Output
      - 65
      - 0.400
-     - 0.298
-     - 0.078
+     - 0.299
+     - 0.076
    * - AHB-Lite
      - Input
      - 48
      - 1.000
-     - 0.623
-     - 0.015
+     - 0.626
+     - 0.016
    * - AHB-Lite
      - Output
      - 34
      - 1.000
-     - 1.204
-     - 0.046
+     - 1.205
+     - 0.045
 
-In r8 every port meets its budget at every corner. A positive setup slack is
+In r10 every port meets its budget at every corner. A positive setup slack is
 time that the chip may add to the budget. The input hold slacks are small, so
 the chip's minimum external delay must not fall below 0. The worst input
-setup paths of r8 end at the ``weight_tready`` register (from
+setup paths of r10 end at the ``weight_tready`` register (from
 ``weight_tvalid``), at a word register of ``u_hidden_in`` (from
 ``hidden_tvalid``) and at the clock gate of an output slice of
 ``u_grad_out`` (from ``grad_tready``).
+
+Most of the block's hold buffers sit behind the two data inputs. Of the 2,076
+hold buffers in r10's final database, 1,341 lie between ``weight_tdata`` or
+``hidden_tdata`` and the registers that first take the data, up to six on a
+bit. They are there because the minimum external delay of 0 counts from the
+register mean, while these registers clock later than the mean. On
+``weight_tdata[71]`` at FF, for example, the input's reference clock (the
+register mean, early-derated) arrives at 218.1 ps and the clock of its
+capture register ``u_weight_buf0.write_data[71]`` at 269.9 ps late-derated.
+With the 8 ps hold uncertainty and the register's hold time of 5.5 ps, the
+path needs about 65 ps of delay inside the block, which takes six BUFx2. At
+SS the two clocks arrive at 375.5 and 460.4 ps. If the chip guarantees a
+larger minimum input delay on ``weight_tdata`` and ``hidden_tdata``, a later
+ECO could remove those buffers. This has not been tried.
 
 Resets
 ------
@@ -424,6 +454,14 @@ chip:
   must therefore never wait on this block for the block's own reset to end,
   or the bus stalls.
 
+In the four-state simulation of r10's final netlist (``make check-reset-x``),
+with a reset of 4 cycles and the inputs idle, the six control outputs
+(``weight_tready``, ``hidden_tready``, ``grad_tvalid``, ``loss_valid``,
+``ahb_hreadyout`` and ``ahb_hresp``) are known and idle after the reset. The
+data outputs and ``scan_out`` may stay unknown, which is allowed because they
+count only while their valid, a read's data phase or ``scan_en`` qualifies
+them.
+
 Scan
 ----
 
@@ -440,7 +478,7 @@ every scan and functional port. In functional use both ``scan_mode`` and
 
    * - Chains
      - Clock
-     - Length (r8)
+     - Length (r10)
      - Polarity
    * - 0
      - ``core_clk``
@@ -457,16 +495,16 @@ every scan and functional port. In functional use both ``scan_mode`` and
 
 The ASAP7 scan flip-flop has only an inverted output, so chains 0 and 8 give
 out the complement of what was shifted in. The netlist shift simulation of
-r8 (``make check-scan``) passed through all 9 chains and 11,206 scan
+r10 (``make check-scan``) passed through all 9 chains and 11,206 scan
 flip-flops. Only shift is constrained. Capture with ``scan_mode`` = 1 and
-``scan_en`` = 0 has no constraints and was not timed. The sign-off run of r8
-meets shift timing at every corner, with a worst setup slack of 828 ps at SS
+``scan_en`` = 0 has no constraints and was not timed. The sign-off run of r10
+meets shift timing at every corner, with a worst setup slack of 827 ps at SS
 and a worst hold slack of 1.0 ps at FF.
 
 Power
 -----
 
-Power is taken at TT (0.70 V, 25 C) from testbench activity on r8's final
+Power is taken at TT (0.70 V, 25 C) from testbench activity on r10's final
 netlist with SPEF, over the same steady window of rows for full load and for
 4 of 8 tokens masked, and over 3,072 cycles of the idle stretch. The SRAMs are
 counted as the requirement counts them, 5 mW per 256x256 and 3 mW per
@@ -478,7 +516,7 @@ and are estimates.
 .. list-table::
    :header-rows: 1
 
-   * - r8 at TT (mW)
+   * - r10 at TT (mW)
      - Internal
      - Switching
      - Leakage
@@ -487,63 +525,66 @@ and are estimates.
      - SRAMs (estimate)
      - Block (estimate)
    * - Full load
-     - 13.843
-     - 9.532
+     - 13.870
+     - 9.534
      - 0.169
-     - 23.543
+     - 23.573
      -
      - 6.714
-     - 30.258
+     - 30.287
    * - 4 of 8 masked
-     - 8.205
-     - 5.710
-     - 0.180
-     - 14.095
+     - 8.229
+     - 5.711
+     - 0.181
+     - 14.120
      - 59.9% (limit 60%)
      - 3.589
-     - 17.685
+     - 17.710
    * - Idle
-     - 1.369
-     - 0.642
+     - 1.391
+     - 0.644
      - 0.213
-     - 2.225
-     - 9.4% (limit 15%)
+     - 2.248
+     - 9.5% (limit 15%)
      - 0.000
-     - 2.225
+     - 2.248
 
-In r8 both ratios are met, the half-load ratio by only 0.1 points. The
+In r10 both ratios are met, the half-load ratio by only 0.1 points. The
 largest standard-cell users at full load are the dot-product array ``u_dot``
-(7.792 mW), the clock tree with its clock gates (6.246 mW), the pipeline
+(7.792 mW), the clock tree with its clock gates (6.274 mW), the pipeline
 registers of the top level (3.179 mW), the lane groups ``u_lane_group_b`` and
-``u_lane_group_a`` (1.899 and 1.705 mW) and the output stage ``u_grad_out``
-(1.172 mW). In idle the clock tree takes 1.575 of the 2.225 mW.
+``u_lane_group_a`` (1.900 and 1.706 mW) and the output stage ``u_grad_out``
+(1.172 mW). In idle the clock tree takes 1.598 of the 2.248 mW.
 
-Standard-cell leakage with the full-load activity of r8 is 1.272 mW at SS
+Standard-cell leakage with the full-load activity of r10 is 1.274 mW at SS
 (0.63 V, 100 C), 0.169 mW at TT (0.70 V, 25 C) and 0.104 mW at FF (0.77 V,
-0 C). For 64 blocks this is 81 mW of leakage at SS, and at TT the blocks draw
+0 C). For 64 blocks this is 82 mW of leakage at SS, and at TT the blocks draw
 about 1.9 W at full load (estimate).
 
 Open items
 ----------
 
-The items below are the open items of r8, as the sign-off configuration
-holds them pending:
+r10 is signed off with nothing held pending. What stays open, or is a known
+limit of the hand-off, is listed below.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - r8 figure
-   * - Port clock skew at SS and TT
-     - 97 of 632 port registers more than 50 ps from the register mean at SS,
-       worst 56.3 ps at ``u_weight_in.accepted``, and one at TT at 51.1 ps
-   * - Clock slew at TT
-     - 11 clock pins over 60 ps, worst 71.2 ps at ``u_grad_out.drain_last[2]``,
-       on three gradient drain registers of an upper net of the region tree
-       and eight lane group B registers on one leaf (61 to 63 ps)
-   * - Port clock arrival at SS and FF
-     - At SS the same port registers, and the output slice gate
-       ``u_grad_out.g_group[0].g_slice[2]`` 58.8 ps ahead of the port mean.
-       At FF dHidden buffer 1's clock pin 1.4 ps after the register mean
-
-Beyond these, the IR drop at full load has not been analysed (see IR drop).
+     - State in r10
+   * - Hold from a block output
+     - A chip hold check from a block output is optimistic by the spread
+       between the early and the late clock-to-output (see Views). At SS, on
+       the 14 outputs that the views check samples, the spread is 69 to
+       81 ps on the ``core_clk`` outputs (70.7 ps on ``grad_tdata[0]``) and
+       28 to 41 ps on the ``fabric_clk`` outputs. It was not measured at TT
+       or FF.
+   * - IR drop at full load
+     - Not analysed. The sign-off run analysed the workload's average power
+       (see IR drop).
+   * - Physical checks
+     - The sign-off DRC ran its deck on 143 of the die's 714 windows. It did
+       not judge 64,896 markers in 16 rules that stock ASAP7 designs break
+       as well. The kit has no antenna rules and no LVS deck, so antenna was
+       not checked, and LVS traced the metal to the cells' pins without
+       extracting devices. DRC and LVS took the SRAMs as their LEF pins.

@@ -168,7 +168,7 @@ def build(args):
                                             for corner in CORNERS))
     lines.append("")
     lines.append("Worst slack of the port paths (ns). Budget is the delay outside the block, from the mean clock "
-                 "arrival at the port registers.")
+                 "arrival at the block's registers.")
     lines.append("Interface  direction  ports  budget  setup SS  setup TT  setup FF  hold SS  hold TT  hold FF  "
                  "worst setup path at SS")
     for name in INTERFACES:
