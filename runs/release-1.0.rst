@@ -62,6 +62,24 @@ Detailed routing in ``drt`` and again in ``clock_split`` is 61% of the
 time. The README gave "hours" for ``make signoff`` before this run, and now
 gives these times.
 
+Last, ``signoff run signoff/issime_fce.toml -j 8 --release`` (the release
+bars, with nothing open) ran on the same database at commit 5093746, from
+21:59 to 22:27 UTC:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS issime_fce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``record`` check compared every measured figure with
+``runs/signoff.csv`` and found them within their tolerances. Like the
+recorded run, its DRC ran the deck on 143 of the die's 714 windows (the
+command's sample for ASAP7) and did not judge 64,896 markers in the 16
+rules that stock blocks break too.
+
+CI, the README's test command, passed from a fresh clone of 9bbeb68 with
+an empty HOME and build folder in 10 min 22 s.
+
 Figures against the README
 --------------------------
 
@@ -89,6 +107,12 @@ Not in this release
   as installed and was not run. LVS is the sign-off command's.
 - The SRAMs are the kit's abstract models with a typical view only, so their
   power and their part of each path are estimates.
+- The comments of ``constraints/func.sdc``, ``constraints/shift.sdc`` and
+  the SDC views' header say that the port budgets count from the port
+  registers' mean arrival. They count from the mean over all registers
+  (404.0 ps at SS, against 429.4 ps for the port registers), as the
+  integration notes say. The constraints are an input of every stage, so
+  the comments stay as they were built until the constraints change again.
 - Known limits stand in the README (thin margins, the whole-die reroute of
   a routing ECO, the late clock-to-output of the timing models, IR drop
   taken at the workload's average power).
