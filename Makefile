@@ -179,7 +179,10 @@ $(BUILD_DIR)/drt.odb: $(BUILD_DIR)/drt.inputs | $(FAST_CELL_LIBS)
 # Extraction of the routed stages runs in a session of its own, since it
 # drops the router's patches from the database it reads.
 EXTRACTED_STAGES := drt clock_split
-$(foreach stage,$(EXTRACTED_STAGES),$(BUILD_DIR)/$(stage).spef): $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb flow/extract.tcl
+$(foreach stage,$(EXTRACTED_STAGES),$(BUILD_DIR)/$(stage)_extract.inputs): $(BUILD_DIR)/%_extract.inputs: $(BUILD_DIR)/%.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/$*.odb flow/extract.tcl,)
+
+$(foreach stage,$(EXTRACTED_STAGES),$(BUILD_DIR)/$(stage).spef): $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%_extract.inputs
 	@mkdir -p $(BUILD_DIR)/logs
 	EXTRACT_STAGE=$* $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS) flow/extract.tcl \
 	  > $(BUILD_DIR)/logs/extract_$*.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/extract_$*.log; exit 1; }
@@ -248,11 +251,12 @@ VIEW_CORNERS := ss tt ff
 VIEW_LIBS_ss := $(CELL_LIBS)
 VIEW_LIBS_tt := $(TYPICAL_CELL_LIBS)
 VIEW_LIBS_ff := $(FAST_CELL_LIBS)
-VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner)_max.lib)
+VIEW_MIN_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner)_min.lib)
 VIEW_COPIES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v .spef)
 VIEW_MODES := func shift
 VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
-VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBERTY) $(VIEW_COPIES) $(VIEW_SDC)
+VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBERTY) $(VIEW_MIN_LIBERTY) $(VIEW_COPIES) $(VIEW_SDC)
 
 # final.tcl writes these beside the database.
 $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb ;
@@ -273,7 +277,8 @@ $(BUILD_DIR)/func_model.sdc: $(FUNC_SDC)
 	mv $@.tmp $@
 
 # With several corners loaded, write_timing_model gives the fast model the
-# slow clock-to-output, so every corner has a session of its own.
+# slow clock-to-output, so every corner has a session of its own. Each
+# session writes the late model (max analysis) and the early one (min).
 VIEW_LIBERTY_INPUTS := $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/timing_model_$(corner).inputs)
 
 $(VIEW_LIBERTY_INPUTS): $(BUILD_DIR)/timing_model_%.inputs: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef \
@@ -281,7 +286,7 @@ $(VIEW_LIBERTY_INPUTS): $(BUILD_DIR)/timing_model_%.inputs: $(BUILD_DIR)/final.o
 	$(call record_inputs,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(BUILD_DIR)/func_model.sdc \
 	  flow/timing_model.tcl scripts/derate_timing_model.tcl $(COMMON),THREADS=$(THREADS) $(VIEW_LIBS_$*))
 
-$(VIEW_LIBERTY): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/timing_model_%.inputs \
+$(VIEWS_DIR)/$(DESIGN)_%_max.lib $(VIEWS_DIR)/$(DESIGN)_%_min.lib: $(BUILD_DIR)/timing_model_%.inputs \
     | $(CELL_LIBS) $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS)
 	@mkdir -p $(@D)
 	@echo "== timing_model $*"

@@ -1,4 +1,4 @@
-# Liberty model of the finished block at one corner
+# Late and early Liberty models of the finished block at one corner
 set corner_name $::env(VIEW_CORNER)
 set ::corners [list [dict get {ss slow tt typical ff fast} $corner_name]]
 set ::clock_tree_built 1
@@ -37,7 +37,8 @@ foreach clock [all_clocks] {
 report_worst_slack -max
 report_worst_slack -min
 
-set liberty $build/views/${design}_$corner_name.lib
+set liberty $build/views/${design}_${corner_name}_max.lib
+set early_liberty $build/views/${design}_${corner_name}_min.lib
 write_timing_model -library_name ${design}_$corner_name -cell_name $design $liberty.raw
 
 # Derates
@@ -47,6 +48,7 @@ write_timing_model -library_name ${design}_$corner_name -cell_name $design $libe
 # again, so that the port nets are timed afresh with their load.
 set_load $load [all_outputs]
 read_spef $build/final.spef
-puts "[derate_timing_model $liberty.raw $liberty.tmp $load] tables derated"
+puts "[derate_timing_model $liberty.raw $liberty.tmp $early_liberty.tmp $load] tables derated"
 file delete $liberty.raw
+file rename -force $early_liberty.tmp $early_liberty
 file rename -force $liberty.tmp $liberty

@@ -1,5 +1,6 @@
 """Pins of every hand-off view against each other and the interface specification,
-corner order of the Liberty models, and the SS model's port timing against the block's STA."""
+corner order of the Liberty models, and the late and early models' port timing
+against the block's STA at every corner."""
 
 import argparse
 import re
@@ -22,6 +23,9 @@ CLOCKS = {"core": "core_clk", "fabric": "fabric_clk"}
 # to rounding. A model without the derates reads up to 37 ps low, and a wrong
 # corner, constraint or database moves these figures by tens of ps.
 TOLERANCE = {"setup_rising": 0.05, "hold_rising": 0.05, "rising_edge": 0.05}
+# A chip that reads the models adds each output pin's own capacitance to the
+# load, so a model's clock-to-output is read at the SDC's load plus that.
+PAIR_TOLERANCE = 0.1
 
 
 class ViewError(Exception):
@@ -156,7 +160,9 @@ def read_liberty(path, cell):
                 continue
             pin = stack[kinds.index("pin")]
             if name == "direction" and stack[-1] is pin:
-                pins[pin["name"]] = {"direction": value, "arcs": 0}
+                pins[pin["name"]] = {"direction": value, "arcs": 0, "capacitance": 0.0}
+            if name == "capacitance" and stack[-1] is pin:
+                pins[pin["name"]]["capacitance"] = float(value)
             if name == "values" and kinds[-2:-1] == ["timing"]:
                 timing = stack[-2]["attributes"]
                 key = (pin["name"], timing.get("related_pin", "").strip('"'), timing.get("timing_type", ""), stack[-1]["kind"])
@@ -446,10 +452,62 @@ def check_corners(corners):
     return faults
 
 
-def read_port_timing(path):
+def check_early(late_path, late, early_path, early):
+    """The early model is the late one but for clock-to-output, which is earlier everywhere."""
+    faults = []
+    if set(late) != set(early):
+        different = sorted(set(late) ^ set(early))
+        faults.append(f"{early_path} and {late_path} differ in {len(different)} tables, such as {different[:3]}")
+    for key in sorted(set(late) & set(early)):
+        if key[2] == "rising_edge" and key[3] in DELAY_TABLES:
+            if any(soon >= late_value for soon, late_value in zip(early[key], late[key])):
+                faults.append(f"{early_path}: {key[0]} {key[3]} is not earlier than in {late_path}")
+        elif early[key] != late[key]:
+            faults.append(f"{early_path}: {key[0]} {key[2]} {key[3]} differs from {late_path}")
+    return faults
+
+
+def output_groups(pins, late, early, indexes, load):
+    """Earliest early and latest late clock-to-output at the load, by output port or bus."""
+    groups = {}
+    for key in late:
+        pin, clock, timing_type, table = key
+        if timing_type != "rising_edge" or table not in DELAY_TABLES:
+            continue
+        name = re.sub(r"\[\d+\]$", "", pin)
+        soon = interpolate(indexes[key], early[key], load + pins[pin]["capacitance"])
+        latest = interpolate(indexes[key], late[key], load + pins[pin]["capacitance"])
+        entry = groups.setdefault((name, clock), [soon, latest])
+        entry[0] = min(entry[0], soon)
+        entry[1] = max(entry[1], latest)
+    return groups
+
+
+def check_pair_timing(report, pairs, entries):
+    """Clock-to-output as a chip reads the pair of models against the block's STA."""
+    faults = []
+    measured = {(port, check): (clock, rise, fall) for kind, port, clock, check, rise, fall in entries if kind == "output"}
+    found = {(port, check): (clock, rise, fall) for kind, port, clock, check, rise, fall in pairs}
+    for key in sorted(set(measured) - set(found)):
+        faults.append(f"{report}: no {key[1]} clock-to-output of {key[0]}")
+    worst = 0.0
+    for key in sorted(set(found) & set(measured)):
+        (clock, rise, fall), (sta_clock, sta_rise, sta_fall) = found[key], measured[key]
+        if clock != sta_clock:
+            faults.append(f"{report}: {key[0]} against {clock}, the block's STA has {sta_clock}")
+        for edge, value, reference in (("rise", rise, sta_rise), ("fall", fall, sta_fall)):
+            worst = max(worst, abs(value - reference))
+            if abs(value - reference) > PAIR_TOLERANCE:
+                faults.append(f"{report}: {key[0]} {key[1]} {edge} {value:.3f} ps as the chip reads the models, "
+                              f"the block's STA has {reference:.3f} ps")
+    return faults, worst
+
+
+def read_port_timing(path, corner):
     line_form = re.compile(r"(input|output) (\S+) (\S+) (setup|hold|max|min) rise (-?\d+\.\d+) fall (-?\d+\.\d+)$")
     entries = []
     ended = False
+    seen_corner = False
     with open(path) as report:
         for number, line in enumerate(report, 1):
             line = line.rstrip("\n")
@@ -460,10 +518,16 @@ def read_port_timing(path):
                 entries.append((match[1], match[2], match[3], match[4], float(match[5]), float(match[6])))
             elif line == "end":
                 ended = True
-            elif not re.match(r"(corner ss|sdc \S+)$", line):
+            elif line.startswith("corner "):
+                if line != f"corner {corner}":
+                    raise ViewError(f"{path}:{number}: {line!r}, expected the corner {corner}")
+                seen_corner = True
+            elif not re.match(r"sdc \S+$", line):
                 raise ViewError(f"{path}:{number}: unparsed line {line!r}")
     if not ended:
         raise ViewError(f"{path}: no end line, the report is cut short")
+    if not seen_corner:
+        raise ViewError(f"{path}: no corner line")
     return entries
 
 
@@ -475,15 +539,16 @@ def interpolate(index, values, load):
             return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
 
 
-def check_port_timing(liberty_path, tables, indexes, entries, load):
-    """The SS model's setup, hold and clock-to-output at chosen ports against the block's STA."""
+def check_port_timing(liberty_path, pins, tables, indexes, entries, load, side):
+    """A model's setup, hold and clock-to-output at chosen ports against the block's STA. The late
+    model's clock-to-output is the latest arrival (side max), the early model's the earliest (min)."""
     faults = []
     rows = []
     covered = {(interface, kind): 0 for interface in INTERFACES for kind in ("input", "output")}
     for kind, port, clock, check, rise, fall in entries:
-        if check in ("min",):
+        if check in ("max", "min") and check != side:
             continue
-        timing_type = {"setup": "setup_rising", "hold": "hold_rising", "max": "rising_edge"}[check]
+        timing_type = {"setup": "setup_rising", "hold": "hold_rising", "max": "rising_edge", "min": "rising_edge"}[check]
         interface = port.split("_")[0]
         if (interface, kind) in covered:
             covered[interface, kind] += 1
@@ -493,9 +558,10 @@ def check_port_timing(liberty_path, tables, indexes, entries, load):
             if key not in tables:
                 faults.append(f"{liberty_path}: {port} has no {timing_type} {table} against {clock}")
                 continue
-            modelled = interpolate(indexes[key], tables[key], load) if kind == "output" else tables[key][0]
+            modelled = interpolate(indexes[key], tables[key], load + pins[port]["capacitance"]) if kind == "output" \
+                else tables[key][0]
             difference = modelled - measured
-            rows.append((port, timing_type, edge, modelled, measured, difference))
+            rows.append((Path(liberty_path).name, port, timing_type, edge, modelled, measured, difference))
             if abs(difference) > TOLERANCE[timing_type]:
                 faults.append(f"{liberty_path}: {port} {timing_type} {edge} {modelled:.3f} ps, the block's STA has "
                               f"{measured:.3f} ps ({difference:+.3f}, beyond {TOLERANCE[timing_type]} ps)")
@@ -509,12 +575,22 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cell", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--liberty", nargs="+", required=True, help="one file per corner, slowest first")
+    parser.add_argument("--corners", nargs="+", required=True, help="corner names, slowest first")
+    parser.add_argument("--liberty", nargs="+", required=True, help="the late models, one per corner")
+    parser.add_argument("--min-liberty", nargs="+", required=True, help="the early models, one per corner")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--sdc", nargs="+", required=True, help="the stand-alone SDC views")
     parser.add_argument("--spec", required=True, help="the interface specification, for its port table")
-    parser.add_argument("--port-timing", required=True, help="the block's STA of chosen ports at the first corner")
+    parser.add_argument("--port-timing", nargs="+", required=True, help="the block's STA of chosen ports, one per corner")
+    parser.add_argument("--pair-timing", nargs="+", required=True,
+                        help="clock-to-output of chosen outputs as a chip reads each corner's pair of models")
     arguments = parser.parse_args()
+    corner_names = arguments.corners
+    for option in ("liberty", "min_liberty", "port_timing", "pair_timing"):
+        if len(getattr(arguments, option)) != len(corner_names):
+            print(f"FAIL --{option.replace('_', '-')} gives {len(getattr(arguments, option))} files for "
+                  f"{len(corner_names)} corners")
+            return 1
 
     try:
         lef_pins, size, obstructions = read_lef(arguments.lef, arguments.cell)
@@ -523,23 +599,22 @@ def main():
         supplies = sorted(set(lef_pins) - set(signals))
         spec = read_spec(arguments.spec)
         views = []
-        corners = []
-        first_liberty = None
-        for path in arguments.liberty:
-            pins, tables, indexes = read_liberty(path, arguments.cell)
-            for name in supplies:
-                # OpenSTA writes supply ports as plain inputs, which is accepted as long as they carry no arc.
-                if name not in pins:
-                    faults.append(f"{path}: supply pin {name} is missing")
-                elif pins[name]["arcs"]:
-                    faults.append(f"{path}: supply pin {name} has timing arcs")
-            views.append((path, {name: pin["direction"] for name, pin in pins.items() if name not in supplies}))
-            delays = sum(1 for key in tables if key[2] in DELAY_TYPES and key[3] in DELAY_TABLES)
-            if not delays:
-                faults.append(f"{path}: no delay arcs")
-            corners.append((path, tables))
-            first_liberty = first_liberty or (path, tables, indexes)
-            print(f"{path}: {len(pins)} pins, {len(tables)} tables, {delays} of them delays")
+        models = {}
+        for side, paths in (("max", arguments.liberty), ("min", arguments.min_liberty)):
+            for corner, path in zip(corner_names, paths):
+                pins, tables, indexes = read_liberty(path, arguments.cell)
+                for name in supplies:
+                    # OpenSTA writes supply ports as plain inputs, which is accepted as long as they carry no arc.
+                    if name not in pins:
+                        faults.append(f"{path}: supply pin {name} is missing")
+                    elif pins[name]["arcs"]:
+                        faults.append(f"{path}: supply pin {name} has timing arcs")
+                views.append((path, {name: pin["direction"] for name, pin in pins.items() if name not in supplies}))
+                delays = sum(1 for key in tables if key[2] in DELAY_TYPES and key[3] in DELAY_TABLES)
+                if not delays:
+                    faults.append(f"{path}: no delay arcs")
+                models[side, corner] = (path, tables, indexes, pins)
+                print(f"{path}: {len(pins)} pins, {len(tables)} tables, {delays} of them delays")
         netlist = read_netlist(arguments.netlist, arguments.cell)
         views.append((arguments.netlist, netlist))
         print(f"{arguments.netlist}: {len(netlist)} port bits")
@@ -563,37 +638,63 @@ def main():
             print(f"{path}: {len(found['clocks'])} clocks, {constrained} ports with delays, {len(found['case'])} with case analysis")
         if len(loads) != 1:
             raise ViewError(f"the SDC views give output loads {sorted(loads)}")
-        faults += check_corners(corners)
+        load = loads.pop()
 
-        # Port timing at the first corner
-        liberty_path, tables, indexes = first_liberty
-        entries = read_port_timing(arguments.port_timing)
-        timing_faults, rows = check_port_timing(liberty_path, tables, indexes, entries, loads.pop())
-        faults += timing_faults
+        # Corner order, and each early model against its late one
+        for side in ("max", "min"):
+            faults += check_corners([(models[side, corner][0], models[side, corner][1]) for corner in corner_names])
+        for corner in corner_names:
+            (late_path, late, *_), (early_path, early, *_) = models["max", corner], models["min", corner]
+            faults += check_early(late_path, late, early_path, early)
+
+        # Port timing at every corner
+        rows = []
+        groups = {}
+        pair_worst = 0.0
+        for corner, report, pair_report in zip(corner_names, arguments.port_timing, arguments.pair_timing):
+            entries = read_port_timing(report, corner)
+            pair_faults, worst = check_pair_timing(pair_report, read_port_timing(pair_report, corner), entries)
+            faults += pair_faults
+            pair_worst = max(pair_worst, worst)
+            for side in ("max", "min"):
+                path, tables, indexes, pins = models[side, corner]
+                timing_faults, timing_rows = check_port_timing(path, pins, tables, indexes, entries, load, side)
+                faults += timing_faults
+                rows += timing_rows
+            groups[corner] = output_groups(models["max", corner][3], models["max", corner][1], models["min", corner][1],
+                                           models["max", corner][2], load)
     except (OSError, ValueError, ViewError) as error:
         print(f"FAIL {error}")
         return 1
 
-    print(f"Port timing of {Path(liberty_path).name} against {arguments.port_timing} (ps)")
-    print(f"  {'port':18} {'arc':13} {'edge':4} {'model':>9} {'STA':>9} {'diff':>7}")
-    for port, timing_type, edge, modelled, measured, difference in rows:
-        print(f"  {port:18} {timing_type:13} {edge:4} {modelled:9.3f} {measured:9.3f} {difference:+7.3f}")
+    print(f"Port timing of the models against the block's STA (ps)")
+    print(f"  {'model':22} {'port':18} {'arc':13} {'edge':4} {'model':>9} {'STA':>9} {'diff':>7}")
+    for model, port, timing_type, edge, modelled, measured, difference in rows:
+        print(f"  {model:22} {port:18} {timing_type:13} {edge:4} {modelled:9.3f} {measured:9.3f} {difference:+7.3f}")
+    print(f"Clock-to-output at {load:g} fF by output, earliest early to latest late arrival (ps)")
+    print(f"  {'output':14} {'clock':10} " + " ".join(f"{corner.upper():>17}" for corner in corner_names))
+    for name, clock in sorted(groups[corner_names[0]]):
+        spans = [groups[corner].get((name, clock)) for corner in corner_names]
+        print(f"  {name:14} {clock:10} " + " ".join(f"{span[0]:7.1f} to {span[1]:6.1f}" if span else f"{'-':>17}"
+                                                for span in spans))
     for fault in faults[:20]:
         print(f"FAIL {fault}")
     if faults:
         print(f"views: {len(faults)} faults")
         return 1
 
-    (slow_name, slow), *_, (fast_name, fast) = corners
+    (_, slow, *_), (_, fast, *_) = models["max", corner_names[0]], models["max", corner_names[-1]]
     ratios = [slow[key][0] / fast[key][0] for key in slow
               if key[2] in DELAY_TYPES and key[3] in DELAY_TABLES and fast[key][0] > 0]
-    worst = {timing_type: max((abs(row[5]) for row in rows if row[1] == timing_type), default=0.0) for timing_type in TOLERANCE}
+    worst = {timing_type: max((abs(row[6]) for row in rows if row[2] == timing_type), default=0.0) for timing_type in TOLERANCE}
     print(f"{arguments.lef}: {size[0]} x {size[1]} um, notch from ({notch[0]}, {notch[1]}) free, "
           f"obstructions on {' '.join(obstructions)} over the L only")
-    print(f"views: {len(signals)} signal pins and {len(supplies)} supply pins alike in the LEF, {len(arguments.liberty)} models, "
-          f"the netlist, {len(arguments.sdc)} SDC views and the interface specification; delays at {Path(slow_name).name} "
-          f"{min(ratios):.2f} to {max(ratios):.2f} times those at {Path(fast_name).name}; {len(rows)} port arcs within "
-          + ", ".join(f"{worst[name]:.3f} ps of {TOLERANCE[name]} ({name})" for name in TOLERANCE))
+    print(f"views: {len(signals)} signal pins and {len(supplies)} supply pins alike in the LEF, {len(models)} models "
+          f"(late and early at {', '.join(corner_names)}), the netlist, {len(arguments.sdc)} SDC views and the interface "
+          f"specification; late delays at {corner_names[0]} {min(ratios):.2f} to {max(ratios):.2f} times those at "
+          f"{corner_names[-1]}; {len(rows)} port arcs within "
+          + ", ".join(f"{worst[name]:.3f} ps of {TOLERANCE[name]} ({name})" for name in TOLERANCE)
+          + f"; clock-to-output as a chip reads the pairs within {pair_worst:.3f} ps of {PAIR_TOLERANCE}")
     return 0
 
 

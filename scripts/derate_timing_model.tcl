@@ -41,27 +41,28 @@ proc model_input_margins {port} {
   return $margins
 }
 
-# {rise ps fall ps}: the latest arrival at an output from a clock edge at 0.
-# The arrivals are read at the port, as write_timing_model reads them, which
-# covers the ports that a false path leaves unconstrained.
-proc model_output_arrivals {port} {
+# {rise ps fall ps}: the latest (max) or earliest (min) arrival at an output
+# from a clock edge at 0. The arrivals are read at the port, as
+# write_timing_model reads them, which covers the ports that a false path
+# leaves unconstrained.
+proc model_output_arrivals {port side} {
   set arrivals {}
   foreach transition {rise fall} {
-    set latest ""
+    set found ""
     foreach vertex [[sta::get_port_pin [get_ports $port]] vertices] {
-      set paths [$vertex path_iterator $transition max]
+      set paths [$vertex path_iterator $transition $side]
       while {[$paths has_next]} {
         set arrival [model_ps [[$paths next] arrival]]
-        if {$latest eq "" || $arrival > $latest} {
-          set latest $arrival
+        if {$found eq "" || ($side eq "max" ? $arrival > $found : $arrival < $found)} {
+          set found $arrival
         }
       }
       $paths finish
     }
-    if {$latest eq ""} {
-      error "$port has no arrival of a $transition"
+    if {$found eq ""} {
+      error "$port has no $side arrival of a $transition"
     }
-    dict set arrivals $transition $latest
+    dict set arrivals $transition $found
   }
   return $arrivals
 }
@@ -81,9 +82,15 @@ proc model_interpolate {index values load} {
 
 # Rewrite of the model: each check takes the derated margin, and each
 # clock-to-output table is scaled to give the derated arrival at the
-# constraints' output load. A scale keeps the table's slope derated as well,
-# as a chip-level late derate would scale it.
-proc derate_timing_model {input output load} {
+# constraints' output load. A chip that reads the model adds the output pin's
+# own capacitance to that load, so the table is matched there. A scale keeps
+# the table's slope derated as well, as a chip-level late derate would scale
+# it. The late model takes the latest
+# arrival and goes to max analysis. The early model, for min analysis, is the
+# same but for the earliest arrival in its clock-to-output tables and its
+# library name. Its hold checks are the late model's, against the late
+# capture clock.
+proc derate_timing_model {input output early_output load} {
   set channel [open $input]
   set lines [split [read $channel] "\n"]
   close $channel
@@ -91,8 +98,13 @@ proc derate_timing_model {input output load} {
   # Arcs of the model
   set pin ""
   set arcs {}
+  set pin_loads {}
   foreach line $lines {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {^\s*bus\(} $line]} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*capacitance : ([0-9.]+);} $line -> capacitance]} {
+      dict set pin_loads $pin $capacitance
     } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
     } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
       if {$type in {setup_rising hold_rising rising_edge}} {
@@ -106,10 +118,13 @@ proc derate_timing_model {input output load} {
   # Derated figures, outputs first while the arrivals are those of a full
   # timing
   sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
   set figures {}
+  set early {}
   dict for {pin types} $arcs {
     if {[dict exists $types rising_edge]} {
-      dict set figures $pin [model_output_arrivals $pin]
+      dict set figures $pin [model_output_arrivals $pin max]
+      dict set early $pin [model_output_arrivals $pin min]
     }
   }
   dict for {pin types} $arcs {
@@ -119,16 +134,20 @@ proc derate_timing_model {input output load} {
   }
 
   set result {}
+  set early_result {}
   set pin ""
   set type ""
   set table ""
   set changed 0
   set used {}
   foreach line $lines {
+    set early_line ""
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set type ""
     } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
     } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+    } elseif {[regexp {^(\s*library\s*\()([^)]+)(\).*)$} $line -> head name tail]} {
+      set early_line "$head${name}_min$tail"
     } elseif {[regexp {^\s*(\w+)\((\w+)\) \{} $line -> table]} {
       set index {}
     } elseif {[regexp {^\s*index_1\("([^"]*)"\);$} $line -> index]} {
@@ -145,17 +164,25 @@ proc derate_timing_model {input output load} {
         dict set used $pin $related $check $edge 1
         incr changed
       } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall}} {
-        set scale [expr {[dict get $figures $pin $edge] / [model_interpolate $index $numbers $load]}]
+        set modelled [model_interpolate $index $numbers [expr {$load + [dict get $pin_loads $pin]}]]
+        set scale [expr {[dict get $figures $pin $edge] / $modelled}]
+        set early_scale [expr {[dict get $early $pin $edge] / $modelled}]
         set line "$indent[model_values [lmap value $numbers {expr {$value * $scale}}]]"
+        set early_line "$indent[model_values [lmap value $numbers {expr {$value * $early_scale}}]]"
         incr changed
       }
     } elseif {[regexp {^(\s*)comment\s*:} $line -> indent]} {
       set line "${indent}comment : \"Generated by write_timing_model in flow/timing_model.tcl, with setup, hold and clock-to-output derated by scripts/derate_timing_model.tcl\";"
+      set early_line "${indent}comment : \"Generated by write_timing_model in flow/timing_model.tcl, with setup, hold and the earliest clock-to-output derated by scripts/derate_timing_model.tcl, for min analysis\";"
     }
     lappend result $line
+    lappend early_result [expr {$early_line eq "" ? $line : $early_line}]
   }
   if {!$changed} {
     error "$input: no arc was derated"
+  }
+  if {[lsearch -regexp $early_result {^\s*library\s*\([^)]+_min\)}] < 0} {
+    error "$input: no library name to give the early model"
   }
   dict for {pin margins} $figures {
     if {[dict exists $arcs $pin rising_edge]} {
@@ -172,8 +199,10 @@ proc derate_timing_model {input output load} {
     }
   }
 
-  set channel [open $output w]
-  puts -nonewline $channel [join $result "\n"]
-  close $channel
+  foreach {path lines} [list $output $result $early_output $early_result] {
+    set channel [open $path w]
+    puts -nonewline $channel [join $lines "\n"]
+    close $channel
+  }
   return $changed
 }

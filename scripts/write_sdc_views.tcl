@@ -152,13 +152,19 @@ while {[gets $input text] >= 0} {
     lappend body {*}[dict get $rewrites $number]
   } elseif {[regexp $source_line $text]} {
     lappend body \
-      "# Each port delay below is its budget moved from the mean clock arrival at" \
-      "# the port registers to the ideal clock edge: an input delay adds the" \
-      "# reference register's arrival, an output delay subtracts it, early or late" \
-      "# as the timer takes it for that check. The delays hold for this corner only." \
+      "# Port budgets from the mean clock arrival" \
+      "# Each port delay below is its budget moved from the clock arrival at the" \
+      "# register nearest the mean over all registers of its clock to the ideal" \
+      "# clock edge: an input delay adds the reference register's arrival, an" \
+      "# output delay subtracts it, early or late as the timer takes it for that" \
+      "# check. The delays hold for this corner only." \
       "set_propagated_clock \[all_clocks\]"
   } elseif {[regexp $arrival_line $text -> variable]} {
     lappend variables $variable
+  } elseif {[regexp {^\s*#.*mean clock arrival} $text]} {
+    # The constraints label this section with the port registers' mean, but
+    # the reference is the mean over all registers, so the view writes its
+    # own label at the source line.
   } else {
     lappend body $text
   }
