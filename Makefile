@@ -343,8 +343,9 @@ ci-flow: stitch
 clean:
 	rm -rf $(BUILD_DIR)
 
-# CI: model tests, then the function checks beside the flow to stitched
-# chains and the early sign-off of that database
+# CI: model tests, then the function checks and the RTL runs of the
+# half-load masks beside the flow to stitched chains and the early sign-off
+# of that database
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_JOBS ?= 6
@@ -362,10 +363,12 @@ ci-early: ci-flow
 ci: test-model
 	@mkdir -p build
 	@$(MAKE) --no-print-directory ci-function > build/ci_function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory bench-masks > build/ci_bench_masks.log 2>&1 & masks=$$!; \
 	flow=0; $(MAKE) --no-print-directory ci-early || flow=$$?; \
 	function_status=0; wait $$function || function_status=$$?; \
-	cat build/ci_function.log; \
-	test $$flow -eq 0 -a $$function_status -eq 0
+	masks_status=0; wait $$masks || masks_status=$$?; \
+	cat build/ci_function.log build/ci_bench_masks.log; \
+	test $$flow -eq 0 -a $$function_status -eq 0 -a $$masks_status -eq 0
 
 # Own checks on the final layout and netlist
 -include $(wildcard mk/*.mk)

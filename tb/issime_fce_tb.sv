@@ -1107,7 +1107,7 @@ module issime_fce_tb;
       $display("FIGURE row_cycles %0d", pass1 + pass2);
   endtask
 
-  // workload and half: one clean full-speed tile
+  // workload and the half-load tiles: one clean full-speed tile
   task automatic test_full_speed(input string name, input bit figure);
     load_case(name);
     if (hidden_size != 1024 || vocab_count < 3) begin
@@ -1804,6 +1804,8 @@ module issime_fce_tb;
     case (test_name)
       "workload": test_full_speed("workload", 1);
       "half": test_full_speed("half", 0);
+      "half_55": test_full_speed("half_55", 0);
+      "half_f0": test_full_speed("half_f0", 0);
       "small": test_small();
       "random": test_random();
       "masks": test_masks();

@@ -57,8 +57,15 @@ flush $session
 
 # Windows
 # Every VCD annotates the same pins, so each read replaces the last one's
-# activities completely.
-set vcds [lsort [glob -nocomplain $::env(POWER_ACTIVITY)/$::env(POWER_SCENARIO)_*.vcd]]
+# activities completely. Window names hold no underscore, so the scenario's
+# own windows are the files named after it and one more word. half must not
+# read half_55's.
+set vcds {}
+foreach vcd [lsort [glob -nocomplain $::env(POWER_ACTIVITY)/$::env(POWER_SCENARIO)_*.vcd]] {
+  if {[regexp "^$::env(POWER_SCENARIO)_\[a-z0-9\]+\$" [file rootname [file tail $vcd]]]} {
+    lappend vcds $vcd
+  }
+}
 if {![llength $vcds]} {
   error "no window VCD of $::env(POWER_SCENARIO) in $::env(POWER_ACTIVITY)"
 }

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Power windows from the bench runs, and the idle and half-load ratios of standard-cell power."""
+"""Power windows from the bench runs, and the idle and half-load ratios of standard-cell power.
+
+Half load is judged at every mask pattern that the bench runs, and the worst
+of them must stay within the limit.
+"""
 
 import argparse
 import json
@@ -13,7 +17,15 @@ import vcd_pins  # noqa: E402
 IDLE_LIMIT = 0.15
 HALF_LIMIT = 0.60
 MIN_ANNOTATED = 0.90
-WINDOWS = {"workload": ("pass1", "pass2"), "half": ("pass1", "pass2"), "idle": ("quiet",)}
+WINDOWS = {
+    "workload": ("pass1", "pass2"),
+    "half": ("pass1", "pass2"),
+    "half_55": ("pass1", "pass2"),
+    "half_f0": ("pass1", "pass2"),
+    "idle": ("quiet",),
+}
+# Half-load scenarios and the token masks of their tiles
+HALF_MASKS = {"half": "0x0F", "half_55": "0x55", "half_f0": "0xF0"}
 
 ROW = re.compile(r"^POWER (weight_row|dweight_row) (\d+) (\d+)$", re.MULTILINE)
 WINDOW_EDGE = re.compile(r"^POWER window (\w+) (opens|closes) at the edge at (\d+) ps$", re.MULTILINE)
@@ -101,9 +113,12 @@ def read_session(folder, scenario):
             done.add(value)
         else:
             session[key] = value
-    missing = [f"{scenario}_{window}" for window in WINDOWS[scenario] if f"{scenario}_{window}" not in done]
+    expected = {f"{scenario}_{window}" for window in WINDOWS[scenario]}
+    missing = sorted(expected - done)
     if missing or not {"stage", "clocks", "parasitics"} <= session.keys():
         raise CheckError(f"{path}: the OpenROAD session did not finish (windows missing: {missing})")
+    if done - expected:
+        raise CheckError(f"{path}: the session read windows of another scenario: {sorted(done - expected)}")
     return session
 
 
@@ -166,24 +181,33 @@ def report(args):
             lengths[scenario].append(end - start)
         powers[scenario] = energy / duration
 
-    if lengths["workload"] != lengths["half"]:
-        failures.append(f"the half-load windows ({lengths['half']} ps) differ from the full-load ones "
-                        f"({lengths['workload']} ps)")
+    for scenario in HALF_MASKS:
+        if lengths[scenario] != lengths["workload"]:
+            failures.append(f"the {scenario} windows ({lengths[scenario]} ps) differ from the full-load ones "
+                            f"({lengths['workload']} ps)")
     idle_ratio = powers["idle"] / powers["workload"]
-    half_ratio = powers["half"] / powers["workload"]
+    half_ratios = {scenario: powers[scenario] / powers["workload"] for scenario in HALF_MASKS}
+    worst = max(half_ratios, key=half_ratios.get)
     if idle_ratio > IDLE_LIMIT:
         failures.append(f"idle power is {idle_ratio:.1%} of full load, above the limit of {IDLE_LIMIT:.0%}")
-    if half_ratio > HALF_LIMIT:
-        failures.append(f"half-load power is {half_ratio:.1%} of full load, above the limit of {HALF_LIMIT:.0%}")
+    for scenario, ratio in half_ratios.items():
+        if ratio > HALF_LIMIT:
+            failures.append(f"half-load power at mask {HALF_MASKS[scenario]} ({scenario}) is {ratio:.1%} of full "
+                            f"load, above the limit of {HALF_LIMIT:.0%}")
 
     estimate = parasitics != {"spef"}
     out = ["Standard-cell power at TT without the SRAM macros, from bench activity on the netlist",
            "Parasitics: " + ("ESTIMATES from placement, not sign-off figures" if estimate else "SPEF"),
            "Windows:"]
     out.extend(lines)
-    out.append(f"full load  {powers['workload'] * 1000:8.3f} mW")
-    out.append(f"half load  {powers['half'] * 1000:8.3f} mW  {half_ratio:6.1%} of full load (limit {HALF_LIMIT:.0%})")
-    out.append(f"idle       {powers['idle'] * 1000:8.3f} mW  {idle_ratio:6.1%} of full load (limit {IDLE_LIMIT:.0%})")
+    out.append(f"full load             {powers['workload'] * 1000:8.3f} mW")
+    for scenario, ratio in half_ratios.items():
+        out.append(f"half load, mask {HALF_MASKS[scenario]}  {powers[scenario] * 1000:8.3f} mW  {ratio:6.1%} "
+                   f"of full load  ({scenario})")
+    out.append(f"worst half load       {powers[worst] * 1000:8.3f} mW  {half_ratios[worst]:6.1%} of full load "
+               f"(limit {HALF_LIMIT:.0%}) at mask {HALF_MASKS[worst]} ({worst})")
+    out.append(f"idle                  {powers['idle'] * 1000:8.3f} mW  {idle_ratio:6.1%} of full load "
+               f"(limit {IDLE_LIMIT:.0%})")
     if estimate:
         out.append("NOTE: these figures are estimates, since the parasitics come from placement and not from SPEF.")
     out.extend(f"FAIL: {failure}" for failure in failures)

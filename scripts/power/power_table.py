@@ -17,8 +17,17 @@ IDLE_LIMIT = 0.15
 HALF_LIMIT = 0.60
 MIN_ANNOTATED = 0.90
 SUM_TOLERANCE = 0.005
-WINDOWS = {"workload": ("pass1", "pass2"), "half": ("pass1", "pass2"), "idle": ("quiet",)}
-SCENARIO_NAMES = {"workload": "full load", "half": "4 of 8 masked", "idle": "idle"}
+WINDOWS = {
+    "workload": ("pass1", "pass2"),
+    "half": ("pass1", "pass2"),
+    "half_55": ("pass1", "pass2"),
+    "half_f0": ("pass1", "pass2"),
+    "idle": ("quiet",),
+}
+# Half-load scenarios and the token masks of their tiles
+HALF_MASKS = {"half": "0x0F", "half_55": "0x55", "half_f0": "0xF0"}
+SCENARIO_NAMES = {"workload": "full load", "idle": "idle",
+                  **{scenario: f"half load {mask}" for scenario, mask in HALF_MASKS.items()}}
 TABLE_CORNER = "TT"
 LEAKAGE_SCENARIO = "workload"
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
@@ -68,9 +77,12 @@ def read_session(folder, scenario, corner):
             session[key] = value
         else:
             raise TableError(f"{path}: unreadable line '{line}'")
-    missing = [f"{scenario}_{window}" for window in WINDOWS[scenario] if f"{scenario}_{window}" not in done]
+    expected = {f"{scenario}_{window}" for window in WINDOWS[scenario]}
+    missing = sorted(expected - done)
     if missing or len(session) != 4:
         raise TableError(f"{path}: the OpenROAD session did not finish (windows missing: {missing})")
+    if done - expected:
+        raise TableError(f"{path}: the session read windows of another scenario: {sorted(done - expected)}")
     if session["corner"] != corner:
         raise TableError(f"{path}: the session ran corner {session['corner']}, not {corner}")
     if session["parasitics"] != "spef" or session["clocks"] != "propagated":
@@ -357,9 +369,10 @@ def build(args):
             spans[f"{scenario}_{window}"] = read_span(activity, f"{scenario}_{window}")
     lengths = {scenario: [spans[f"{scenario}_{window}"][1] - spans[f"{scenario}_{window}"][0]
                           for window in windows] for scenario, windows in WINDOWS.items()}
-    if lengths["workload"] != lengths["half"]:
-        raise TableError(f"the half-load windows ({lengths['half']} ps) differ from the full-load ones "
-                         f"({lengths['workload']} ps)")
+    for scenario in HALF_MASKS:
+        if lengths[scenario] != lengths["workload"]:
+            raise TableError(f"the {scenario} windows ({lengths[scenario]} ps) differ from the full-load ones "
+                             f"({lengths['workload']} ps)")
 
     # Standard cells by scenario
     standard = {}
@@ -379,7 +392,8 @@ def build(args):
         standard[scenario] = {part: weighted([cell[part] for cell in parts], lengths[scenario]) for part in PARTS}
         liberty_macro[scenario] = weighted(macro, lengths[scenario])
     idle_ratio = standard["idle"]["total"] / standard["workload"]["total"]
-    half_ratio = standard["half"]["total"] / standard["workload"]["total"]
+    half_ratios = {scenario: standard[scenario]["total"] / standard["workload"]["total"] for scenario in HALF_MASKS}
+    worst = max(half_ratios, key=half_ratios.get)
 
     # Units
     refs = {}
@@ -463,10 +477,16 @@ def build(args):
     lines.append("Standard cells (mW)     internal switching   leakage     total  of full load")
     for scenario in WINDOWS:
         values = standard[scenario]
-        ratio = {"workload": "", "half": f"  {half_ratio:6.1%} (limit {HALF_LIMIT:.0%})",
-                 "idle": f"  {idle_ratio:6.1%} (limit {IDLE_LIMIT:.0%})"}[scenario]
+        if scenario in HALF_MASKS:
+            ratio = f"  {half_ratios[scenario]:6.1%} (limit {HALF_LIMIT:.0%})"
+        elif scenario == "idle":
+            ratio = f"  {idle_ratio:6.1%} (limit {IDLE_LIMIT:.0%})"
+        else:
+            ratio = ""
         lines.append(f"{SCENARIO_NAMES[scenario]:20}" + "".join(mw(values[part]) + " " for part in PARTS).rstrip()
                      + ratio)
+    lines.append(f"The worst half load is mask {HALF_MASKS[worst]} ({worst}), at {half_ratios[worst]:.1%} "
+                 f"of full load.")
     lines.append("")
 
     order = sorted(unit_power["workload"], key=lambda unit: -unit_power["workload"][unit][3])
@@ -474,17 +494,18 @@ def build(args):
     if "unattributed" in order:
         shown.append("unattributed")
     rest = [unit for unit in order if unit not in shown]
-    lines.append(f"Units at full load (mW)  internal switching   leakage     total       half      idle")
+    others = [*HALF_MASKS, "idle"]
+    lines.append("Units at full load (mW)  internal switching   leakage     total"
+                 + "".join(f"{'half ' + HALF_MASKS[scenario]:>10}" for scenario in HALF_MASKS) + "      idle")
     for unit in shown:
         full = unit_power["workload"][unit]
         lines.append(f"{unit:20}" + "".join(mw(value) + " " for value in full)
-                     + mw(unit_power["half"].get(unit, [0.0] * 4)[3]) + " "
-                     + mw(unit_power["idle"].get(unit, [0.0] * 4)[3]))
+                     + " ".join(mw(unit_power[scenario].get(unit, [0.0] * 4)[3]) for scenario in others))
     if rest:
         summed = [sum(unit_power["workload"][unit][index] for unit in rest) for index in range(4)]
         lines.append(f"{f'{len(rest)} other units':20}" + "".join(mw(value) + " " for value in summed)
-                     + mw(sum(unit_power["half"].get(unit, [0.0] * 4)[3] for unit in rest)) + " "
-                     + mw(sum(unit_power["idle"].get(unit, [0.0] * 4)[3] for unit in rest)))
+                     + " ".join(mw(sum(unit_power[scenario].get(unit, [0.0] * 4)[3] for unit in rest))
+                                for scenario in others))
         lines.append("  " + ", ".join(rest))
     lines.append(f"The clock tree is traced from {' and '.join(CLOCK_PORTS)} through buffers, inverters and "
                  f"clock gates ({len(tree)} cells). OpenSTA's clock group gives {clock_group * 1000:.3f} mW at full "
@@ -494,12 +515,12 @@ def build(args):
 
     lines.append("SRAM macros, counted at 5 mW (256x256) and 3 mW (256x128) in each core_clk cycle in which the "
                  "macro clock rises with ce_in high (ESTIMATE: abstract macro model)")
-    header = "accesses (writes)      " + "".join(f"{name:>20}" for name in access_rows)
+    header = "accesses (writes)      " + "".join(f"{name:>16}" for name in access_rows)
     lines.append(header)
     for macro in sorted(macros):
-        lines.append(f"{macro:23}" + "".join(f"{f'{rows[1][macro]} ({rows[2][macro]})':>20}"
+        lines.append(f"{macro:23}" + "".join(f"{f'{rows[1][macro]} ({rows[2][macro]})':>16}"
                                               for rows in access_rows.values()))
-    lines.append(f"{'cycles':23}" + "".join(f"{rows[0]:>20.0f}" for rows in access_rows.values()))
+    lines.append(f"{'cycles':23}" + "".join(f"{rows[0]:>16.0f}" for rows in access_rows.values()))
     lines.append("SRAMs (mW)          " + "  ".join(f"{SCENARIO_NAMES[scenario]} {sram[scenario] * 1000:.3f}"
                                                     for scenario in WINDOWS))
     lines.append("The macros' Liberty (typical only) gives " + ", ".join(
@@ -517,8 +538,10 @@ def build(args):
     failures = []
     if idle_ratio > IDLE_LIMIT:
         failures.append(f"idle power is {idle_ratio:.1%} of full load, above {IDLE_LIMIT:.0%}")
-    if half_ratio > HALF_LIMIT:
-        failures.append(f"half-load power is {half_ratio:.1%} of full load, above {HALF_LIMIT:.0%}")
+    for scenario, ratio in half_ratios.items():
+        if ratio > HALF_LIMIT:
+            failures.append(f"half-load power at mask {HALF_MASKS[scenario]} ({scenario}) is {ratio:.1%} of full "
+                            f"load, above {HALF_LIMIT:.0%}")
     lines.extend(f"OVER: {failure}" for failure in failures)
     lines.append("POWER TABLE DONE")
     text = "\n".join(lines) + "\n"
@@ -526,12 +549,14 @@ def build(args):
 
     short = [f"power_table: {args.output}",
              f"  standard cells at {TABLE_CORNER}: full {standard['workload']['total'] * 1000:.3f} mW, "
-             f"half {standard['half']['total'] * 1000:.3f} mW ({half_ratio:.1%}, limit {HALF_LIMIT:.0%}), "
              f"idle {standard['idle']['total'] * 1000:.3f} mW ({idle_ratio:.1%}, limit {IDLE_LIMIT:.0%})",
+             "  half load: " + ", ".join(f"mask {HALF_MASKS[scenario]} {standard[scenario]['total'] * 1000:.3f} mW "
+                                         f"({ratio:.1%})" for scenario, ratio in half_ratios.items())
+             + f", worst {HALF_MASKS[worst]} (limit {HALF_LIMIT:.0%})",
              "  largest units at full load: " + ", ".join(
                  f"{unit} {unit_power['workload'][unit][3] * 1000:.2f}" for unit in order[:5]) + " mW",
-             f"  SRAMs as counted: full {sram['workload'] * 1000:.2f}, half {sram['half'] * 1000:.2f}, "
-             f"idle {sram['idle'] * 1000:.2f} mW (estimate)",
+             "  SRAMs as counted: " + ", ".join(f"{SCENARIO_NAMES[scenario]} {sram[scenario] * 1000:.2f}"
+                                                for scenario in WINDOWS) + " mW (estimate)",
              "  leakage: " + ", ".join(f"{corner} {watts * 1000:.3f} mW" for corner, (watts, _, _) in leakage.items())]
     short.extend(f"  OVER: {failure}" for failure in failures)
     short.append("POWER TABLE DONE")

@@ -54,7 +54,14 @@ set cells [get_cells * -filter {ref_name !~ FILLER*}]
 set scene [sta::cmd_scene]
 
 # Windows
-set vcds [lsort [glob -nocomplain $::env(POWER_ACTIVITY)/${scenario}_*.vcd]]
+# Window names hold no underscore, so the scenario's own windows are the
+# files named after it and one more word. half must not read half_55's.
+set vcds {}
+foreach vcd [lsort [glob -nocomplain $::env(POWER_ACTIVITY)/${scenario}_*.vcd]] {
+  if {[regexp "^${scenario}_\[a-z0-9\]+\$" [file rootname [file tail $vcd]]]} {
+    lappend vcds $vcd
+  }
+}
 if {![llength $vcds]} {
   error "no window VCD of $scenario in $::env(POWER_ACTIVITY)"
 }
