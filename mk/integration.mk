@@ -7,9 +7,23 @@ TIMING_CORNERS := SS TT FF
 
 .PHONY: ir-table ir-table-fault interface-timing interface-timing-fault
 
+IR_TABLE ?= $(INTEGRATION_DIR)/ir_table.txt
+
 ir-table:
 	@mkdir -p $(INTEGRATION_DIR)
-	$(PYTHON) scripts/ir_table.py $(SIGNOFF_RUN) --output $(INTEGRATION_DIR)/ir_table.txt
+	$(PYTHON) scripts/ir_table.py $(SIGNOFF_RUN) --output $(IR_TABLE)
+
+# The same analysis at the power of the steady full-load window, from a run
+# of the sign-off command's power and ir checks alone
+FULL_LOAD_RUN := build/signoff/$(DESIGN)_full_load
+
+.PHONY: ir-full-load
+ir-full-load: $(BUILD_DIR)/final.gds
+	@mkdir -p $(INTEGRATION_DIR)
+	$(SIGNOFF) run signoff/$(DESIGN)_full_load.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(FULL_LOAD_RUN) \
+	  2>&1 | tee $(INTEGRATION_DIR)/ir_full_load.log
+	@grep -q '^PASS  ir ' $(INTEGRATION_DIR)/ir_full_load.log || { echo "ir-full-load: the ir check did not pass"; exit 1; }
+	$(MAKE) --no-print-directory ir-table SIGNOFF_RUN=$(FULL_LOAD_RUN) IR_TABLE=$(INTEGRATION_DIR)/ir_table_full_load.txt
 
 # $(call interface_timing_session,CORNER)
 define interface_timing_session
