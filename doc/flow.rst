@@ -329,7 +329,7 @@ Hand-off views
 
 ``make views`` collects the views of the finished block for chip integration
 in ``build/issime_fce/views``. The GDS, netlist and SPEF are copies of the
-final stage's files. The LEF and the three Liberty models are written from
+final stage's files. The LEF and the six Liberty models are written from
 ``final.odb`` in OpenROAD sessions of their own, each with its inputs hashed
 like a stage, and so are the SDC views, one per mode and corner.
 
@@ -342,7 +342,7 @@ like a stage, and so are the SDC views, one per mode and corner.
      - ``final.gds``
    * - ``issime_fce.lef``
      - ``flow/abstract.tcl``
-   * - ``issime_fce_ss.lib``, ``issime_fce_tt.lib``, ``issime_fce_ff.lib``
+   * - ``issime_fce_ss_max.lib`` to ``issime_fce_ff_min.lib``
      - ``flow/timing_model.tcl``
    * - ``issime_fce.v``
      - ``final.v``
@@ -364,8 +364,8 @@ kept, the script checks that every port is a pin with the direction it has
 in the database, that the signal pins lie on M1 to M7 and the supply pins
 include their M8 straps, and that M1 to M8 are obstructed and nothing above.
 
-Each Liberty model is written by ``write_timing_model`` in a session that
-loads one corner only: SS, TT or FF of the cell libraries, and the SRAMs'
+Each corner's pair of Liberty models is written by ``write_timing_model``
+in a session that loads one corner only: SS, TT or FF of the cell libraries, and the SRAMs'
 single view. With several corners loaded, the fast model would take the
 slow corner's clock-to-output, which hides hold problems at the chip level.
 The sessions read ``final.spef`` (one extraction serves every corner) and a
@@ -377,7 +377,13 @@ so the clocks are propagated, and the script stops if one is not. The models
 describe the functional mode with its derates. Outputs have clock-to-output
 tables over load, inputs have scalar setup and hold against their clock, and
 each clock pin carries the minimum and maximum insertion delay of its tree.
-The scan ports held by case analysis have no arcs.
+The scan ports held by case analysis have no arcs. ``write_timing_model``
+leaves the derates out, so ``scripts/derate_timing_model.tcl`` redoes each
+setup and hold with them and scales each clock-to-output table to the
+derated arrival. It writes the result twice: the late model (``_max``) with
+the latest arrival and the early model (``_min``) with the earliest, for
+min analysis. The tables are matched at the SDC's load plus the output
+pin's own capacitance, which a chip adds to the net.
 
 The SDC views stand alone: an integrator reads them without the sign-off
 command's ``sdc.tcl``. ``scripts/write_sdc_views.tcl`` loads one corner with
@@ -398,24 +404,32 @@ counted. ``make check-sdc-views-fault`` gives the comparison a view whose
 hidden stream input budget is 5 ps longer.
 
 ``make views`` ends with ``scripts/check_views.py``. It fails unless the LEF,
-the three models, the netlist's top module and the interface specification's
+the six models, the netlist's top module and the interface specification's
 port table have the same signal pins with the same directions, every pin lies
 on the edge the specification gives, every port of each SDC view has a
 minimum and maximum delay against the clock of its interface (or a case
 analysis), no SDC view sources a file or names a reference pin, and the LEF
 obstructs M1 to M8 and the implant layers over the L only, with the notch
-free and nothing above M8. The three models must have the same timing arcs,
-and every clock-to-output and insertion delay must be shorter at TT than at
-SS and shorter at FF than at TT. A fast model with the slow corner's
+free and nothing above M8. The late models of the three corners must have
+the same timing arcs, and so must the early ones, and every clock-to-output
+and insertion delay must be shorter at TT than at SS and shorter at FF than
+at TT. Each early model must equal its late one but for clock-to-output,
+which must be earlier in every entry. A fast model with the slow corner's
 clock-to-output fails this rule. OpenSTA writes the supply ports as plain
 inputs, so for ``VDD`` and ``VSS`` the check asks only that they have no
-arcs. Last, the setup and hold of chosen inputs and the clock-to-output of
-chosen outputs of every interface in the SS model are compared with the
-block's own STA at SS (``scripts/port_timing.tcl``, with the SS view read
-without ``set_driving_cell`` as the model was written). Setup and hold must
-agree within 0.05 ps and clock-to-output, read from the model's load table,
-within 0.5 ps. ``make check-views-fault`` gives the check a LEF in which
-two pins on opposite edges trade their shapes.
+arcs. Then the setup and hold of chosen inputs and the early and late
+clock-to-output of chosen outputs of every interface in both models are
+compared with the block's own STA at SS, TT and FF
+(``scripts/port_timing.tcl``, with each functional view read without
+``set_driving_cell`` as the model was written). They must agree within
+0.05 ps, clock-to-output read from the model's load table. Last, OpenSTA
+reads each corner's pair with ``-max`` and ``-min`` under a wrapper of the
+chosen outputs with propagated clocks (``scripts/model_pair_timing.tcl``),
+and its clock-to-output must agree with the block's STA within 0.1 ps.
+``make check-views-fault`` gives the check a LEF in which two pins on
+opposite edges trade their shapes, a LEF without OVERLAP, a late model with
+a setup 1 ps low and a clock-to-output without its derate, and an early
+model with one output's late clock-to-output.
 
 Checks
 ------

@@ -17,9 +17,13 @@ commit 4927123 ran the sign-off command on it. The sign-off run gave SIGNOFF
 PASS with 28 checks passed and nothing held pending, with setup slack of
 +1.65 ps and hold slack of +1.0 ps over both modes and all corners. The views
 and the project's own checks, which the same ``make signoff`` ran afterwards,
-passed too. The tables are written by ``make power-table``, ``make ir-table``
-and ``make interface-timing``, and the figures here should be replaced with
-theirs for each new run.
+passed too. Release 1.0.1 changed only views, analyses, tests and documents,
+so its figures come from the same database: the timing models, the views
+check, the power check at three token masks, the power table and the IR drop
+at full load were run on r10 at commit 96ac2f2 (see the release record). The
+tables are written by ``make power-table``, ``make ir-table``, ``make
+ir-full-load`` and ``make interface-timing``, and the figures here should be
+replaced with theirs for each new run.
 
 Views
 -----
@@ -36,8 +40,13 @@ Views
      - Layout with the standard cells' layouts. The SRAM cells are empty.
    * - ``issime_fce.lef``
      - Abstract
-   * - ``issime_fce_ss.lib``, ``issime_fce_tt.lib``, ``issime_fce_ff.lib``
-     - Timing model at the SS, TT and FF corners of the ASAP7 cells
+   * - ``issime_fce_ss_max.lib``, ``issime_fce_tt_max.lib``,
+       ``issime_fce_ff_max.lib``
+     - Late timing model at the SS, TT and FF corners of the ASAP7 cells, for
+       max (setup) analysis
+   * - ``issime_fce_ss_min.lib``, ``issime_fce_tt_min.lib``,
+       ``issime_fce_ff_min.lib``
+     - Early timing model at the same corners, for min (hold) analysis
    * - ``issime_fce.v``
      - Netlist
    * - ``issime_fce.spef``
@@ -55,13 +64,17 @@ mode and corner within 0.01 ps in the worst slack and total negative slack of
 setup and hold, in the endpoint counts, and in the slack of each of the 696
 ports and of every endpoint (25,785 in functional mode and 25,795 in shift
 mode). ``make check-views`` was run on r10 as well. It compares the pins of
-the LEF, the three timing models, the netlist, the six SDC views and the
+the LEF, the six timing models, the netlist, the six SDC views and the
 interface specification, checks the LEF's outline, notch and obstructions,
 and checks that every delay of the models grows from FF to SS (the SS delays
-of r10 are 1.55 to 1.94 times the FF ones). It also compares 92 setup, hold
-and clock-to-output arcs of the SS model, at 30 chosen ports, with our own
-timing of the block at SS, and on r10 they agree within 0.001 ps. Both checks
-passed on r10.
+of r10 are 1.55 to 1.94 times the FF ones). Each early model must equal its
+late one except for clock-to-output, which must be earlier in every table
+entry. The check compares the setup, hold and clock-to-output arcs of both
+models at 30 chosen ports with our own timing of the block at SS, TT and FF,
+552 arcs on r10, and they agree within 0.001 ps. Last, OpenSTA reads each
+corner's pair of models as a chip would, and the clock-to-output it gives
+at the 14 chosen outputs equals the block's own early and late arrival
+within 0.001 ps. Both checks passed on r10.
 
 The LEF's SIZE is the full rectangle, 331.776 x 207.360 um. Its
 obstructions cover the L only, in two rectangles on M1 to M8 and on the six
@@ -76,18 +89,130 @@ out, so the chip must enable the three lines of that layer in the technology
 LEF it reads. Without them OpenROAD warns (ODB-0176), drops the OVERLAP
 shapes and reads the rest of the abstract.
 
-Each timing model was written in a session with its own corner alone, so the
-FF model has the fast clock-to-output that chip-level hold needs. The models
-include the block's 5% on-chip variation derates, since the model writer
-leaves them out and ``scripts/derate_timing_model.tcl`` puts them back, so
-the chip must not derate the block's instance again. They hold no clock
-uncertainty, which the chip applies at the block's pins (at least the
-block's own 30 ps for setup and 8 ps for hold). The clock-to-output arcs are
-the late arrival only, so a chip hold check on a path that starts at a block
-output is optimistic by the spread between early and late arrival (see Open
-items). The clock-to-output arcs count from the clock port and so include
-the block's clock tree. The SRAMs have a typical view only, so their part of
-each path is the same at every corner.
+Timing models
+-------------
+
+Each corner has a pair of timing models. The late model (``_max``) is for
+max analysis and gives each output the latest derated arrival after the
+clock edge at the clock port. The early model (``_min``) is for min analysis
+and gives the earliest. Both carry the same input checks, setup against the
+early capture clock and hold against the late one, as the block's own
+timing takes them. The two files differ only in the clock-to-output tables
+and the library name. In OpenSTA a chip reads them as follows::
+
+   define_corners ss tt ff
+   foreach corner {ss tt ff} {
+     read_liberty -corner $corner -max issime_fce_${corner}_max.lib
+     read_liberty -corner $corner -min issime_fce_${corner}_min.lib
+   }
+
+A tool that takes a single model per corner must be given the late one for
+setup and the early one for hold. The late model alone makes a chip hold
+check from a block output optimistic by the spread in the table below.
+
+The clock must be propagated at the chip. The models carry the block's clock
+insertion as clock tree arcs on ``core_clk`` and ``fabric_clk``, and with
+ideal clocks OpenSTA takes the insertion off every clock-to-output (430.7 ps
+on ``core_clk`` at SS). The models include the block's 5% on-chip variation
+derates, since the model writer leaves them out and
+``scripts/derate_timing_model.tcl`` puts them back, so the chip must not
+derate the block's instance again. They hold no clock uncertainty, which the
+chip applies at the block's pins (at least the block's own 30 ps for setup
+and 8 ps for hold). Each pair was written in a session with its own corner
+alone, so the FF models have the fast clock-to-output that chip-level hold
+needs. The SRAMs have a typical view only, so their part of each path is the
+same at every corner.
+
+A clock-to-output table is matched to the block's timing at the
+constraints' load of 5 fF plus the output pin's own capacitance, since a
+chip adds that capacitance to the net. The models of release 1.0 were
+matched at 5 fF alone, so a chip read their clock-to-output up to 3.3 ps
+late at SS (``loss_data[28]``), which was pessimistic for setup. The late
+models of 1.0.1 are otherwise those of 1.0.
+
+The clock-to-output of r10 at 5 fF, from the earliest early to the latest
+late arrival over the bits of each output, is given below (ps, from the
+views check).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``weight_tready``
+     - ``core_clk``
+     - 608.8 to 694.4
+     - 445.3 to 506.8
+     - 352.0 to 400.1
+   * - ``hidden_tready``
+     - ``core_clk``
+     - 499.5 to 579.1
+     - 368.7 to 421.7
+     - 291.9 to 333.0
+   * - ``grad_tdata``
+     - ``core_clk``
+     - 461.7 to 621.4
+     - 339.9 to 441.2
+     - 267.5 to 337.6
+   * - ``grad_tvalid``
+     - ``core_clk``
+     - 524.8 to 603.7
+     - 390.7 to 448.2
+     - 313.0 to 359.2
+   * - ``grad_tlast``
+     - ``core_clk``
+     - 512.4 to 587.0
+     - 371.6 to 423.8
+     - 289.9 to 329.5
+   * - ``grad_tuser``
+     - ``core_clk``
+     - 504.2 to 578.0
+     - 366.4 to 418.3
+     - 286.3 to 325.6
+   * - ``loss_data``
+     - ``core_clk``
+     - 499.0 to 648.3
+     - 363.6 to 464.4
+     - 285.2 to 358.1
+   * - ``loss_valid``
+     - ``core_clk``
+     - 519.3 to 594.2
+     - 387.8 to 442.1
+     - 311.8 to 354.5
+   * - ``ahb_hrdata``
+     - ``fabric_clk``
+     - 237.3 to 360.9
+     - 171.5 to 248.3
+     - 132.6 to 186.2
+   * - ``ahb_hreadyout``
+     - ``fabric_clk``
+     - 193.6 to 225.6
+     - 141.5 to 162.9
+     - 110.6 to 127.1
+   * - ``ahb_hresp``
+     - ``fabric_clk``
+     - 185.4 to 216.6
+     - 135.7 to 156.2
+     - 106.0 to 122.1
+   * - ``scan_out``
+     - ``core_clk``
+     - 450.0 to 722.9
+     - 331.1 to 528.5
+     - 262.4 to 416.6
+   * - ``scan_out``
+     - ``fabric_clk``
+     - 201.2 to 235.0
+     - 146.3 to 169.9
+     - 114.2 to 132.4
+
+Over a bus the range also holds the spread between its bits. For one bit of
+the 14 outputs that the views check samples, the early arrival lies before
+the late one by 69.4 to 80.7 ps at SS, 50.0 to 58.9 ps at TT and 38.2 to
+46.4 ps at FF on ``core_clk`` (70.7, 50.1 and 38.2 ps at ``grad_tdata[0]``),
+and by 28.5 to 41.4, 20.3 to 28.9 and 15.5 to 22.0 ps on ``fabric_clk``.
 
 Outline and notch
 -----------------
@@ -264,7 +389,7 @@ In r10 the worst nodes of the two rails lie far apart. The average drop is
 1.02 mV on VDD and 1.09 mV on VSS. At the macros' own supply pins it is 3.1 to
 4.5 mV.
 
-The analysis of r10 counted 76.7 mW at 0.70 V. Of this, 18.6 mW is
+The sign-off analysis of r10 counted 76.7 mW at 0.70 V. Of this, 18.6 mW is
 standard-cell power averaged over the whole sign-off workload (17.0 us,
 including the start and the drain) and 58.1 mW is the ten SRAMs. The sign-off
 command adds the requirement's 5 mW (256x256) and 3 mW (256x128) to each
@@ -273,13 +398,31 @@ cycle, 6.57 to 6.60 mW (9.4 mA) for each dHidden buffer and 5.29 to 5.31 mW
 (7.6 mA) for each other one. By the requirement's count the SRAMs of r10 draw
 6.7 mW in the full-load windows.
 
-So in r10 the 1% share is met with 0.31 points to spare, for this load. It is
-not shown at full load. The standard cells of r10 draw 23.6 mW in the steady
-full-load windows, 5.0 mW more than the analysis counted, and the IR analysis
-of r10 was made only at the sign-off workload's average power. The generous
-macro count covers far more current than that difference, but not at the same
-places, so the share must be measured again at full-load power before it is
-relied on.
+So in r10 the 1% share is met with 0.31 points to spare at the sign-off
+workload's average power. ``make ir-full-load`` repeats the sign-off
+command's power and IR analysis with the power of the heavier steady
+full-load window (pass 2 of the workload run, 10,039.5 to 13,111.5 ns),
+where the analysis counts 88.5 mW, 63.0 mW of it in the SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop at full load (r10)
+     - Where (um)
+     - Cells at that node
+   * - VDD
+     - 0.926% (6.48 mV)
+     - (104.41, 85.59)
+     - ``u_hidden_buf2.u_clock_gate.u_icg``
+   * - VSS
+     - 0.987% (6.91 mV)
+     - (150.09, 82.08)
+     - ``clkload491``
+
+At full load the 1% share is met with only 0.013 points to spare on VSS.
+The average drop is 1.26 mV on VDD and 1.34 mV on VSS, and at the macros'
+own supply pins it is 3.4 to 5.1 mV.
 
 Clocks
 ------
@@ -506,7 +649,12 @@ Power
 
 Power is taken at TT (0.70 V, 25 C) from testbench activity on r10's final
 netlist with SPEF, over the same steady window of rows for full load and for
-4 of 8 tokens masked, and over 3,072 cycles of the idle stretch. The SRAMs are
+4 of 8 tokens masked, and over 3,072 cycles of the idle stretch. The
+requirement does not say which four tokens are masked, so half load runs at
+three token masks (a set bit is an active token): 0x0F and its mirror 0xF0,
+each of which leaves one lane group without an active token, and 0x55, which
+keeps one active token in every dHidden pair and two in each lane group. The
+figure against the limit is the worst mask. The SRAMs are
 counted as the requirement counts them, 5 mW per 256x256 and 3 mW per
 256x128 in each cycle in which the macro's clock rises with ``ce_in`` high.
 The requirement does not define "while accessed" further, and this is our
@@ -532,7 +680,7 @@ and are estimates.
      -
      - 6.714
      - 30.287
-   * - 4 of 8 masked
+   * - 4 of 8 masked, 0x0F
      - 8.229
      - 5.711
      - 0.181
@@ -540,6 +688,22 @@ and are estimates.
      - 59.9% (limit 60%)
      - 3.589
      - 17.710
+   * - 4 of 8 masked, 0x55
+     - 8.728
+     - 5.679
+     - 0.173
+     - 14.579
+     - 61.8% (limit 60%)
+     - 3.402
+     - 17.981
+   * - 4 of 8 masked, 0xF0
+     - 8.185
+     - 5.418
+     - 0.181
+     - 13.785
+     - 58.5% (limit 60%)
+     - 3.594
+     - 17.378
    * - Idle
      - 1.391
      - 0.644
@@ -549,8 +713,20 @@ and are estimates.
      - 0.000
      - 2.248
 
-In r10 both ratios are met, the half-load ratio by only 0.1 points. The
-largest standard-cell users at full load are the dot-product array ``u_dot``
+In r10 the idle ratio is met. The half-load ratio is met at 0x0F, by only
+0.1 points, and at 0xF0, but not at 0x55, where it is 61.8%, so the
+half-load target is met only with a mask that empties a lane group. Under
+0x55 each lane group, with two of its four tokens active, draws about 62% of
+its full-load power (2.220 mW for both, against 1.775 mW under 0x0F), and
+the clock tree draws 4.503 mW against 4.055 mW. The clock gates follow the
+group and not the token. A lane group's region clock runs through the
+dHidden, dWeight and drain phases as soon as one of its tokens is active,
+each lane clock stays on for four edges after an operation, so two active
+tokens two slots apart keep it on for six of every eight edges, and the
+output stage clocks lane group B's sum registers whenever any of tokens 4
+to 7 is active. A design change would gate these by token. Other masks with
+two active tokens in each group (0x33, 0x66, 0xAA and others) were not run
+and may be as high or higher. The largest standard-cell users at full load are the dot-product array ``u_dot``
 (7.792 mW), the clock tree with its clock gates (6.274 mW), the pipeline
 registers of the top level (3.179 mW), the lane groups ``u_lane_group_b`` and
 ``u_lane_group_a`` (1.900 and 1.706 mW) and the output stage ``u_grad_out``
@@ -564,24 +740,22 @@ about 1.9 W at full load (estimate).
 Open items
 ----------
 
-r10 is signed off with nothing held pending. What stays open, or is a known
-limit of the hand-off, is listed below.
+The sign-off command passes on r10 with nothing held pending, but the
+project's power check does not, so the block is not signed off in full. What
+stays open, or is a known limit of the hand-off, is listed below.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State in r10
-   * - Hold from a block output
-     - A chip hold check from a block output is optimistic by the spread
-       between the early and the late clock-to-output (see Views). At SS, on
-       the 14 outputs that the views check samples, the spread is 69 to
-       81 ps on the ``core_clk`` outputs (70.7 ps on ``grad_tdata[0]``) and
-       28 to 41 ps on the ``fabric_clk`` outputs. It was not measured at TT
-       or FF.
+   * - Half load at token mask 0x55
+     - 61.8% of full load against the limit of 60% (see Power), held in
+       ``signoff/pending`` as ``half_load_power``. Of the three masks run,
+       the limit is met at 0x0F and 0xF0.
    * - IR drop at full load
-     - Not analysed. The sign-off run analysed the workload's average power
-       (see IR drop).
+     - Measured (see IR drop), within the block's 1% share by 0.013 points
+       on VSS. The SRAM power in it rests on the abstract model.
    * - Physical checks
      - The sign-off DRC ran its deck on 143 of the die's 714 windows. It did
        not judge 64,896 markers in 16 rules that stock ASAP7 designs break

@@ -456,3 +456,6 @@ Records
   the routed database, built twice from an empty build folder; SIGNOFF
   PASS with an empty pending list, and every own check passes.
 - ``release-1.0.rst``: the release run of 1.0, its times and figures.
+- ``release-1.0.1.rst``: release 1.0.1 on r10's layout, with early timing
+  models, half-load power at three token masks (0x55 misses the limit) and
+  the IR drop at full load.
