@@ -11,21 +11,10 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import liberty_cells  # noqa: E402
+from power_check import HALF_LIMIT, HALF_MASKS, IDLE_LIMIT, MIN_ANNOTATED, WINDOWS  # noqa: E402
 import power_netlist  # noqa: E402
 
-IDLE_LIMIT = 0.15
-HALF_LIMIT = 0.60
-MIN_ANNOTATED = 0.90
 SUM_TOLERANCE = 0.005
-WINDOWS = {
-    "workload": ("pass1", "pass2"),
-    "half": ("pass1", "pass2"),
-    "half_55": ("pass1", "pass2"),
-    "half_f0": ("pass1", "pass2"),
-    "idle": ("quiet",),
-}
-# Half-load scenarios and the token masks of their tiles
-HALF_MASKS = {"half": "0x0F", "half_55": "0x55", "half_f0": "0xF0"}
 SCENARIO_NAMES = {"workload": "full load", "idle": "idle",
                   **{scenario: f"half load {mask}" for scenario, mask in HALF_MASKS.items()}}
 TABLE_CORNER = "TT"
