@@ -90,8 +90,14 @@ the integration notes (Timing models).
 
 A first check of the pair read the wrapper with ideal clocks, and OpenSTA
 then took the block's insertion (430.7 ps at SS) off every clock-to-output.
-With propagated clocks it gave the block's own arrivals, and the notes now
-ask the chip for them.
+With propagated clocks it gave the block's arrivals, and the notes now ask
+the chip for them. On the first pair of models, matched at 5 fF alone, the
+pair comparison (then at a 1 ps tolerance) failed with 63 faults: OpenSTA
+read the chosen outputs up to 2.2 ps late (``grad_tlast`` 589.261 ps
+against the block's 587.041 ps at SS), because the chip's net also carries
+the output pin's own capacitance (0.79 fF there, up to 1.17 fF). For the early model that error is optimistic for chip hold. The
+tables are now matched at the load plus that capacitance, in the late
+models too, and the pair agrees within 0.001 ps.
 
 Half-load power
 ---------------
