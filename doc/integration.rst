@@ -7,23 +7,25 @@ is seen at the ports and registers is specified in the Issime-FCE interface
 specification. These notes give what the chip needs to place, feed, clock and
 test the block.
 
-Every figure below comes from run r10 and from the sign-off run on it. r10 is
-RTL e6edbe3 with the flow at commit 098e9cf. It runs r8's flow to detailed
-route, then the ``clock_split`` and ``clock_eco`` stages on the routed
-database, and last an ECO, which met setup and hold with 24 threshold-voltage
-swaps and needed no routing. r10's final database is therefore the ECO's. It
-was built by ``make gds`` from an empty build folder, and ``make signoff`` at
-commit 4927123 ran the sign-off command on it. The sign-off run gave SIGNOFF
-PASS with 28 checks passed and nothing held pending, with setup slack of
-+1.65 ps and hold slack of +1.0 ps over both modes and all corners. The views
-and the project's own checks, which the same ``make signoff`` ran afterwards,
-passed too. Release 1.0.1 changed only views, analyses, tests and documents,
-so its figures come from the same database: the timing models, the views
-check, the power check at three token masks, the power table and the IR drop
-at full load were run on r10 at commit 96ac2f2 (see the release record). The
-tables are written by ``make power-table``, ``make ir-table``, ``make
-ir-full-load`` and ``make interface-timing``, and the figures here should be
-replaced with theirs for each new run.
+Every figure below comes from run r10 and from the sign-off run on it. r10
+is RTL e6edbe3 with the flow at commit 098e9cf. It runs r8's flow to
+detailed route, then the ``clock_split`` and ``clock_eco`` stages on the
+routed database, and last an ECO, which met setup and hold with 24
+threshold-voltage swaps and needed no routing. r10's final database is
+therefore the ECO's. It was built by ``make gds`` from an empty build
+folder, and ``make signoff`` at commit 4927123 ran the sign-off command on
+it. The sign-off run gave SIGNOFF PASS with 28 checks passed and nothing
+held pending, with setup slack of +1.65 ps and hold slack of +1.0 ps over
+both modes and all corners. The views and the project's own checks, which
+the same ``make signoff`` ran afterwards, passed too. Release 1.0.1 changed
+only views, analyses, tests and documents, and its power check, which now
+judges three token masks, fails at 0x55 (see Power). Its figures come from
+the same database: the timing models, the views check, the power check at
+three token masks, the power table and the IR drop at full load were run on
+r10 at commit 96ac2f2 (see the release record). The tables are written by
+``make power-table``, ``make ir-table``, ``make ir-full-load`` and ``make
+interface-timing``, and the figures here should be replaced with theirs for
+each new run.
 
 Views
 -----
