@@ -1,7 +1,7 @@
 # RTL bench runs of the half-load mask patterns that design.json has no room for
 
 BENCH_MASKS_DIR := build/bench_masks
-BENCH_MASKS_TESTS := half_55 half_f0
+BENCH_MASKS_TESTS := half_55 half_f0 half_33 half_99
 BENCH_MASKS_JOBS ?= 3
 BENCH_MASKS_BIN := $(BENCH_MASKS_DIR)/obj/bench
 BENCH_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))

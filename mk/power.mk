@@ -19,8 +19,8 @@ POWER_CELL_LIBS := $(foreach vt,LVT RVT SLVT, \
 POWER_MACRO_LIBS := $(POWER_NLDM)/fakeram_256x128.lib $(POWER_NLDM)/fakeram7_256x256.lib
 POWER_MACRO_MODELS := $(wildcard tb/macros/*.v)
 POWER_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-# Half load runs at three token masks: 0x0F (half), 0x55 and 0xF0.
-POWER_HALF_SCENARIOS := half half_55 half_f0
+# Half load runs at five token masks: 0x0F (half), 0x55, 0xF0, 0x33 and 0x99.
+POWER_HALF_SCENARIOS := half half_55 half_f0 half_33 half_99
 POWER_SCENARIOS := workload $(POWER_HALF_SCENARIOS) idle
 POWER_WINDOWS := workload:pass1 workload:pass2 $(foreach scenario,$(POWER_HALF_SCENARIOS),$(scenario):pass1 $(scenario):pass2) \
   idle:quiet

@@ -1806,6 +1806,8 @@ module issime_fce_tb;
       "half": test_full_speed("half", 0);
       "half_55": test_full_speed("half_55", 0);
       "half_f0": test_full_speed("half_f0", 0);
+      "half_33": test_full_speed("half_33", 0);
+      "half_99": test_full_speed("half_99", 0);
       "small": test_small();
       "random": test_random();
       "masks": test_masks();

@@ -114,12 +114,14 @@ def workload_cases():
     size = write_case("workload", H, V, 0xFF, NO_IGNORE, WORKLOAD_SCALE, targets, hidden, weights)
 
     # The same tile with 4 of 8 tokens masked, for the power comparison. 0x0F
-    # and its mirror 0xF0 leave a whole lane group without an active token,
-    # while 0x55 keeps one token of every dHidden pair and two in each lane
-    # group active.
+    # and its mirror 0xF0 leave a whole lane group without an active token.
+    # 0x33, 0x55 and 0x99 keep two tokens of each lane group active, one, two
+    # and three slots apart.
     size += write_case("half", H, V, 0x0F, NO_IGNORE, WORKLOAD_SCALE, targets, hidden, weights)
     size += write_case("half_55", H, V, 0x55, NO_IGNORE, WORKLOAD_SCALE, targets, hidden, weights)
     size += write_case("half_f0", H, V, 0xF0, NO_IGNORE, WORKLOAD_SCALE, targets, hidden, weights)
+    size += write_case("half_33", H, V, 0x33, NO_IGNORE, WORKLOAD_SCALE, targets, hidden, weights)
+    size += write_case("half_99", H, V, 0x99, NO_IGNORE, WORKLOAD_SCALE, targets, hidden, weights)
     return size
 
 

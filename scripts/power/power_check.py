@@ -22,10 +22,12 @@ WINDOWS = {
     "half": ("pass1", "pass2"),
     "half_55": ("pass1", "pass2"),
     "half_f0": ("pass1", "pass2"),
+    "half_33": ("pass1", "pass2"),
+    "half_99": ("pass1", "pass2"),
     "idle": ("quiet",),
 }
 # Half-load scenarios and the token masks of their tiles
-HALF_MASKS = {"half": "0x0F", "half_55": "0x55", "half_f0": "0xF0"}
+HALF_MASKS = {"half": "0x0F", "half_55": "0x55", "half_f0": "0xF0", "half_33": "0x33", "half_99": "0x99"}
 
 ROW = re.compile(r"^POWER (weight_row|dweight_row) (\d+) (\d+)$", re.MULTILINE)
 WINDOW_EDGE = re.compile(r"^POWER window (\w+) (opens|closes) at the edge at (\d+) ps$", re.MULTILINE)
