@@ -19,13 +19,13 @@ held pending, with setup slack of +1.65 ps and hold slack of +1.0 ps over
 both modes and all corners. The views and the project's own checks, which
 the same ``make signoff`` ran afterwards, passed too. Release 1.0.1 changed
 only views, analyses, tests and documents, and its power check, which now
-judges three token masks, fails at 0x55 (see Power). Its figures come from
-the same database: the timing models, the views check, the power check at
-three token masks, the power table and the IR drop at full load were run on
-r10 at commit 96ac2f2 (see the release record). The tables are written by
-``make power-table``, ``make ir-table``, ``make ir-full-load`` and ``make
-interface-timing``, and the figures here should be replaced with theirs for
-each new run.
+judges five token masks, fails at 0x33, 0x55 and 0x99 (see Power). Its
+figures come from the same database: the timing models, the views check and
+the IR drop at full load were run on r10 at commit 96ac2f2, and the power
+check at five token masks and the power table at commit d2c036f (see the
+release record). The tables are written by ``make power-table``, ``make
+ir-table``, ``make ir-full-load`` and ``make interface-timing``, and the
+figures here should be replaced with theirs for each new run.
 
 Views
 -----
@@ -653,10 +653,10 @@ Power is taken at TT (0.70 V, 25 C) from testbench activity on r10's final
 netlist with SPEF, over the same steady window of rows for full load and for
 4 of 8 tokens masked, and over 3,072 cycles of the idle stretch. The
 requirement does not say which four tokens are masked, so half load runs at
-three token masks (a set bit is an active token): 0x0F and its mirror 0xF0,
-each of which leaves one lane group without an active token, and 0x55, which
-keeps one active token in every dHidden pair and two in each lane group. The
-figure against the limit is the worst mask. The SRAMs are
+five token masks (a set bit is an active token). 0x0F and its mirror 0xF0
+each leave one lane group (tokens 0 to 3 and 4 to 7) without an active
+token. 0x33, 0x55 and 0x99 keep two active tokens in each lane group, one,
+two and three slots apart. The figure against the limit is the worst mask. The SRAMs are
 counted as the requirement counts them, 5 mW per 256x256 and 3 mW per
 256x128 in each cycle in which the macro's clock rises with ``ce_in`` high.
 The requirement does not define "while accessed" further, and this is our
@@ -706,6 +706,22 @@ and are estimates.
      - 58.5% (limit 60%)
      - 3.594
      - 17.378
+   * - 4 of 8 masked, 0x33
+     - 8.815
+     - 5.828
+     - 0.173
+     - 14.816
+     - 62.9% (limit 60%)
+     - 3.402
+     - 18.218
+   * - 4 of 8 masked, 0x99
+     - 8.813
+     - 5.789
+     - 0.172
+     - 14.775
+     - 62.7% (limit 60%)
+     - 3.402
+     - 18.176
    * - Idle
      - 1.391
      - 0.644
@@ -716,23 +732,27 @@ and are estimates.
      - 2.248
 
 In r10 the idle ratio is met. The half-load ratio is met at 0x0F, by only
-0.1 points, and at 0xF0, but not at 0x55, where it is 61.8%, so the
-half-load target is met only with a mask that empties a lane group. Under
-0x55 each lane group, with two of its four tokens active, draws about 62% of
-its full-load power (2.220 mW for both, against 1.775 mW under 0x0F), and
-the clock tree draws 4.503 mW against 4.055 mW. The clock gates follow the
-group and not the token. A lane group's region clock runs through the
-dHidden, dWeight and drain phases as soon as one of its tokens is active,
-each lane clock stays on for four edges after an operation, so two active
-tokens two slots apart keep it on for six of every eight edges, and the
-output stage clocks lane group B's sum registers whenever any of tokens 4
-to 7 is active. A design change would gate these by token. Other masks with
-two active tokens in each group (0x33, 0x66, 0xAA and others) were not run
-and may be as high or higher. The largest standard-cell users at full load are the dot-product array ``u_dot``
-(7.792 mW), the clock tree with its clock gates (6.274 mW), the pipeline
-registers of the top level (3.179 mW), the lane groups ``u_lane_group_b`` and
-``u_lane_group_a`` (1.900 and 1.706 mW) and the output stage ``u_grad_out``
-(1.172 mW). In idle the clock tree takes 1.598 of the 2.248 mW.
+0.1 points, and at 0xF0, but not at the three masks that keep two active
+tokens in each lane group: 62.9% at 0x33, 62.7% at 0x99 and 61.8% at 0x55.
+Under these three masks each lane group, with two of its four tokens active,
+draws about 62% of its full-load power (2.244 mW for both under 0x33,
+against 1.775 mW under 0x0F), and the clock tree draws 4.486 to 4.503 mW
+against 4.055 mW. The clock gates follow the group and not the token. A lane
+group's region clock runs through the dHidden, dWeight and drain phases as
+soon as one of its tokens is active, each lane clock stays on for four edges
+after an operation, which by the RTL keeps it on for six of every eight
+dWeight edges under 0x55, and the output stage clocks lane group B's sum
+registers whenever any of tokens 4 to 7 is active. A design change would
+gate these by token. Of the masks run, only those that empty a lane group
+meet the half-load target, and the other 65 masks of four tokens were not
+run.
+
+The largest standard-cell users at full load are the dot-product array
+``u_dot`` (7.792 mW), the clock tree with its clock gates (6.274 mW), the
+pipeline registers of the top level (3.179 mW), the lane groups
+``u_lane_group_b`` and ``u_lane_group_a`` (1.900 and 1.706 mW) and the
+output stage ``u_grad_out`` (1.172 mW). In idle the clock tree takes 1.598
+of the 2.248 mW.
 
 Standard-cell leakage with the full-load activity of r10 is 1.274 mW at SS
 (0.63 V, 100 C), 0.169 mW at TT (0.70 V, 25 C) and 0.104 mW at FF (0.77 V,
@@ -751,10 +771,10 @@ stays open, or is a known limit of the hand-off, is listed below.
 
    * - Item
      - State in r10
-   * - Half load at token mask 0x55
-     - 61.8% of full load against the limit of 60% (see Power), held in
-       ``signoff/pending`` as ``half_load_power``. Of the three masks run,
-       the limit is met at 0x0F and 0xF0.
+   * - Half load with two active tokens in each lane group
+     - 62.9% of full load at token mask 0x33 against the limit of 60% (see
+       Power), held in ``signoff/pending`` as ``half_load_power``. Of the
+       five masks run, the limit is met at 0x0F and 0xF0.
    * - IR drop at full load
      - Measured (see IR drop), within the block's 1% share by 0.013 points
        on VSS. The SRAM power in it rests on the abstract model.

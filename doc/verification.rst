@@ -10,14 +10,14 @@ core_reset, fabric_reset, ahb, idle and half (4 of 8 tokens masked, token
 mask 0x0F). The sign-off command runs them on the RTL, measures coverage and
 draws the mutants. CI runs these checks on every change.
 
-The bench has two more runs, half_55 and half_f0, the workload tile at token
-masks 0x55 and 0xF0, for the power check at every mask. The sign-off command
-takes at most twelve runs, so ``make bench-masks`` builds the RTL bench with
-Verilator and runs these two, and CI runs it beside the sign-off command's
-checks. The power check runs all three half-load tiles on the final netlist
-and needs BENCH PASS from each. ``make bench-masks-fault`` shows the runs
-failing on an unknown test name and on a case with one expected dHidden beat
-changed.
+The bench has four more runs, half_55, half_f0, half_33 and half_99, the
+workload tile at token masks 0x55, 0xF0, 0x33 and 0x99, for the power check
+at every mask. The sign-off command takes at most twelve runs, so ``make
+bench-masks`` builds the RTL bench with Verilator and runs these four, and
+CI runs it beside the sign-off command's checks. The power check runs all
+five half-load tiles on the final netlist and needs BENCH PASS from each.
+``make bench-masks-fault`` shows the runs failing on an unknown test name
+and on a case with one expected dHidden beat changed.
 
 Surviving mutants
 -----------------

@@ -457,5 +457,5 @@ Records
   PASS with an empty pending list, and every own check passes.
 - ``release-1.0.rst``: the release run of 1.0, its times and figures.
 - ``release-1.0.1.rst``: release 1.0.1 on r10's layout, with early timing
-  models, half-load power at three token masks (0x55 misses the limit) and
-  the IR drop at full load.
+  models, half-load power at five token masks (the three with two active
+  tokens in each lane group miss the limit) and the IR drop at full load.

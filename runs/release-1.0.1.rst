@@ -3,7 +3,7 @@ Release 1.0.1
 
 Release 1.0.1 of ``issime_fce`` is commit c1faab8. It keeps the layout of
 release 1.0 (commit 4080e6f), run r10 with RTL e6edbe3, and corrects the
-hand-off: early timing models for chip hold, half-load power at three token
+hand-off: early timing models for chip hold, half-load power at five token
 masks, the IR drop at full load and the header of the SDC views. The views,
 checks and tables below ran at commit 96ac2f2, and ``make signoff`` at
 d826213, which added only documents to it. c1faab8 then changed only
@@ -36,10 +36,11 @@ What changed
        pair, and ``make check-views-fault`` adds an early model that holds a
        late arc.
    * - Half-load power
-     - Full-size cases and bench runs ``half_55`` and ``half_f0`` (token
-       masks 0x55 and 0xF0) beside ``half`` (0x0F). ``make bench-masks``
-       runs them on the RTL, in CI as well. The power check and the power
-       table take all three and judge the worst.
+     - Full-size cases and bench runs ``half_55``, ``half_f0``, ``half_33``
+       and ``half_99`` (token masks 0x55, 0xF0, 0x33 and 0x99) beside
+       ``half`` (0x0F). ``make bench-masks`` runs them on the RTL, in CI as
+       well. The power check and the power table take all five and judge
+       the worst.
    * - IR drop at full load
      - ``make ir-full-load`` runs the sign-off command's power and ir checks
        alone, with the power of the heavier steady full-load window, through
@@ -102,7 +103,13 @@ models too, and the pair agrees within 0.001 ps.
 Half-load power
 ---------------
 
-``make check-power`` on r10's final netlist with SPEF, at TT:
+The power check first ran at three token masks, 0x0F, 0x55 and 0xF0, at
+commit 96ac2f2 (313 s once the power simulator was built). 0x55 failed at
+61.8%, and 0x55 is only one way of keeping two active tokens in each lane
+group, so commit d2c036f added 0x33 and 0x99, which put the two tokens one
+and three slots apart where 0x55 puts them two. ``make check-power`` at
+d2c036f on r10's final netlist with SPEF, at TT (7 min 9 s, with the
+simulator built again for the new runs):
 
 .. code-block:: text
 
@@ -110,29 +117,34 @@ Half-load power
    half load, mask 0x0F    14.120 mW   59.9% of full load  (half)
    half load, mask 0x55    14.579 mW   61.8% of full load  (half_55)
    half load, mask 0xF0    13.785 mW   58.5% of full load  (half_f0)
-   worst half load         14.579 mW   61.8% of full load (limit 60%) at mask 0x55 (half_55)
+   half load, mask 0x33    14.816 mW   62.9% of full load  (half_33)
+   half load, mask 0x99    14.775 mW   62.7% of full load  (half_99)
+   worst half load         14.816 mW   62.9% of full load (limit 60%) at mask 0x33 (half_33)
    idle                     2.248 mW    9.5% of full load (limit 15%)
    FAIL: half-load power at mask 0x55 (half_55) is 61.8% of full load, above the limit of 60%
+   FAIL: half-load power at mask 0x33 (half_33) is 62.9% of full load, above the limit of 60%
+   FAIL: half-load power at mask 0x99 (half_99) is 62.7% of full load, above the limit of 60%
    POWER CHECK FAIL
 
-Every half-load run gave BENCH PASS on the netlist, and its windows are as
-long as full load's. The check took 313 s once the power simulator was
-built. ``make power-table`` gave the same ratios with the unit breakdown in
-the integration notes, and ``make check-power-fault``,
-``make power-table-fault``, ``make bench-masks`` (139 s from an empty
-folder, most of it the Verilator build) and ``make bench-masks-fault``
-passed.
+The first three masks gave the same figures as at 96ac2f2. Every half-load
+run gave BENCH PASS on the netlist, and its windows are as long as full
+load's. ``make power-table`` (880 s of OpenROAD sessions) gave the same
+ratios with the unit breakdown in the integration notes, and ``make
+check-power-fault``, ``make power-table-fault``, ``make bench-masks`` and
+``make bench-masks-fault`` passed. ``make bench-masks`` took 139 s from an
+empty folder at 96ac2f2, most of it the Verilator build.
 
-Under 0x55 each lane group has two active tokens. Its region clock then runs
-through the dHidden, dWeight and drain phases (``lane_issue`` in the
-sequencer is set by any active token of the group), each lane clock stays on
-for four edges after an operation, and the output stage clocks lane group
-B's sum registers whenever any of tokens 4 to 7 is active. Both lane groups
-together draw 2.220 mW against 1.775 mW under 0x0F, and the clock tree
-4.503 mW against 4.055 mW. The miss stands in ``signoff/pending`` as
-``half_load_power``. Gating by token would need an RTL change and a new
-layout, which this release does not make. Other masks with two active
-tokens in each group (0x33, 0x66, 0xAA and others) were not run.
+Under the three failing masks each lane group has two active tokens. Its
+region clock then runs through the dHidden, dWeight and drain phases
+(``lane_issue`` in the sequencer is set by any active token of the group),
+each lane clock stays on for four edges after an operation, and the output
+stage clocks lane group B's sum registers whenever any of tokens 4 to 7 is
+active. Both lane groups together draw 2.220 to 2.263 mW against 1.775 mW
+under 0x0F, and the clock tree 4.486 to 4.503 mW against 4.055 mW. The miss
+stands in ``signoff/pending`` as ``half_load_power``, at 0x33. Gating by
+token would need an RTL change and a new layout, which this release does
+not make. The other 65 masks of four tokens were not run, among them the
+masks with one or three active tokens in a lane group.
 
 IR drop at full load
 --------------------
