@@ -1,15 +1,15 @@
 Release 1.0.1
 =============
 
-Release 1.0.1 of ``issime_fce`` is commit c1faab8. It keeps the layout of
+Release 1.0.1 of ``issime_fce`` is commit 0481ff8. It keeps the layout of
 release 1.0 (commit 4080e6f), run r10 with RTL e6edbe3, and corrects the
 hand-off: early timing models for chip hold, half-load power at five token
-masks, the IR drop at full load and the header of the SDC views. The views,
-checks and tables below ran at commit 96ac2f2, and ``make signoff`` at
-d826213, which added only documents to it. c1faab8 then changed only
-``scripts/power/power_table.py``, which ``make signoff`` does not run, and
-``make power-table`` at c1faab8 wrote the same table byte for byte. Between
-4080e6f and 96ac2f2 the RTL, the constraints and ``design.json`` are
+masks, the IR drop at full load and the header of the SDC views. The timing
+models, the views checks and the IR drop at full load ran at commit 96ac2f2,
+the power check at five masks and the power table at d2c036f, and ``make
+signoff`` at 0481ff8, which added only the pending row to d2c036f. Between
+96ac2f2 and d2c036f the views and the IR drop's scripts did not change.
+Between 4080e6f and 96ac2f2 the RTL, the constraints and ``design.json`` are
 unchanged, and of the flow scripts only ``flow/timing_model.tcl``, which
 writes the views, changed. On r10's build folder the hash of every file
 named by the 25 input records of the stages, extractions and view sessions
@@ -167,8 +167,8 @@ share is met at full load too, by 0.013 points on VSS.
 The release run
 ---------------
 
-``make signoff SIGNOFF_FLAGS=--release`` ran at d826213 on r10's build
-folder, from 04:11:30 to 04:50:21 UTC on 2026-12-23 (38 min 51 s). It
+``make signoff SIGNOFF_FLAGS=--release`` ran at 0481ff8 on r10's build
+folder, from 05:32:40 to 06:14:33 UTC on 2026-12-23 (41 min 53 s). It
 found the GDS current, ran the sign-off command with the release bars, the
 views and the own checks, and ended with "make signoff: not passed:
 check-power":
@@ -180,9 +180,9 @@ check-power":
    compare_sdc_views: PASS, 6 modes and corners agree within 0.01 ps
    check_utilization: PASS, utilization 55.6 % of the L, every instance inside it
    check_vt: PASS, SLVT 10.9% of 88289 cells (at most 35%)
-   PASS scan shift: 9 chains, 11206 scan flops (86 s)
-   PASS reset X: 6 control outputs known and idle after reset (30 s)
-   FAIL: half-load power at mask 0x55 (half_55) is 61.8% of full load, above the limit of 60%
+   PASS scan shift: 9 chains, 11206 scan flops (87 s)
+   PASS reset X: 6 control outputs known and idle after reset (28 s)
+   worst half load         14.816 mW   62.9% of full load (limit 60%) at mask 0x33 (half_33)
    make signoff: not passed: check-power
 
 The views check and the port clock check at SS, TT and FF passed as well.
@@ -190,7 +190,8 @@ The sign-off command ran its bench, coverage and mutants with the bench of
 this release and took ``half_load_power``, the project's own row in
 ``signoff/pending``, as none of its checks. Its record check found every
 figure within its tolerance of ``runs/signoff.csv``, which was not written
-again.
+again. The same command had run once before, at d826213 with three masks
+(38 min 51 s), with the same sign-off verdict.
 
 CI
 --
