@@ -196,10 +196,11 @@ again. The same command had run once before, at d826213 with three masks
 CI
 --
 
-``.ci/run``, the README's test command, passed from a fresh clone of 96ac2f2
-with an empty HOME and build folder in 698 s (11 min 38 s). Its new part,
-``make bench-masks``, built the RTL bench in 169 s beside the other checks
-and ran both masks to BENCH PASS.
+``.ci/run``, the README's test command, passed from a fresh clone with an
+empty HOME and build folder at 96ac2f2 in 698 s (11 min 38 s) and again at
+a7b08ed, which holds the release and its record, in 665 s (11 min 5 s).
+Its new part, ``make bench-masks``, built the RTL bench in 158 s beside the
+other checks and ran the four masks to BENCH PASS.
 
 How the build folder was kept
 -----------------------------
