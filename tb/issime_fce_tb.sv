@@ -769,8 +769,53 @@ module issime_fce_tb;
   endtask
 
   // cases
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 0;
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  // A case folder with operands.txt takes hidden.hex and weight.hex from the
+  // case folder named on its first line.
+  task automatic find_operands(input string name, input string folder, output string shared);
+    int fd;
+    int count;
+    bit broken;
+    string files [2];
+    files = '{"hidden.hex", "weight.hex"};
+    broken = 0;
+    shared = "";
+    fd = $fopen({folder, "operands.txt"}, "r");
+    if (fd == 0)
+      return;
+    count = $fscanf(fd, "%s", shared);
+    $fclose(fd);
+    if (count != 1 || shared == "") begin
+      fail($sformatf("case %s: %soperands.txt names no case folder", name, folder));
+      end_run();
+    end
+
+    foreach (files[index]) begin
+      if (file_exists({folder, files[index]})) begin
+        fail($sformatf("case %s: %s holds %s as well as operands.txt", name, folder, files[index]));
+        broken = 1;
+      end
+      if (!file_exists({"tests/cases/", shared, "/", files[index]})) begin
+        fail($sformatf("case %s: %soperands.txt names %s, which holds no %s", name, folder, shared, files[index]));
+        broken = 1;
+      end
+    end
+    if (broken)
+      end_run();
+  endtask
+
   task automatic load_case(input string name);
     string folder;
+    string operand_folder;
+    string shared;
     string extras;
     int weight_part;
     folder = {"tests/cases/", name, "/"};
@@ -791,9 +836,18 @@ module issime_fce_tb;
     foreach (grad_beats[i])
       grad_beats[i] = {8{FILL}};
 
+    if (!file_exists({folder, "config.hex"})) begin
+      fail($sformatf("case %s: %sconfig.hex not found", name, folder));
+      end_run();
+    end
+    find_operands(name, folder, shared);
+    operand_folder = folder;
+    if (shared != "")
+      operand_folder = {"tests/cases/", shared, "/"};
+
     $readmemh({folder, "config.hex"}, case_config);
-    $readmemh({folder, "hidden.hex"}, hidden_beats);
-    $readmemh({folder, "weight.hex"}, weight_beats);
+    $readmemh({operand_folder, "hidden.hex"}, hidden_beats);
+    $readmemh({operand_folder, "weight.hex"}, weight_beats);
     $readmemh({folder, "loss.hex"}, loss_words);
     $readmemh({folder, "grad.hex"}, grad_beats);
 
@@ -851,8 +905,10 @@ module issime_fce_tb;
       active[token] = token_mask[token] && targets[token] != ignore_index;
     end
     extras = "";
+    if (shared != "")
+      extras = {", hidden and weight beats of ", shared};
     if (pass2_rows)
-      extras = ", own pass 2 rows";
+      extras = {extras, ", own pass 2 rows"};
     if (retarget_count > 0)
       extras = {extras, $sformatf(", %0d further target sets", retarget_count)};
     $display("%0.3f ns: case %s: H %0d, V %0d, mask 0x%02h, active tokens 0x%02h%s", $realtime, name, hidden_size,
@@ -1107,9 +1163,37 @@ module issime_fce_tb;
       $display("FIGURE row_cycles %0d", pass1 + pass2);
   endtask
 
+  // half_ and two lowercase hex digits, which give the case's token mask
+  function automatic int half_load_mask(input string name);
+    int mask;
+    int digit;
+    if (name.len() != 7 || name.substr(0, 4) != "half_")
+      return -1;
+    mask = 0;
+    for (int index = 5; index < 7; index++) begin
+      digit = int'(name[index]);
+      if (digit >= "0" && digit <= "9")
+        mask = 16 * mask + digit - "0";
+      else if (digit >= "a" && digit <= "f")
+        mask = 16 * mask + digit - "a" + 10;
+      else
+        return -1;
+    end
+    return mask;
+  endfunction
+
   // workload and the half-load tiles: one clean full-speed tile
-  task automatic test_full_speed(input string name, input bit figure);
+  task automatic test_full_speed(input string name, input bit figure, input int half_mask = -1);
     load_case(name);
+    if (half_mask >= 0 && token_mask != half_mask) begin
+      fail($sformatf("case %s: mask 0x%02h in config.hex, but the test name gives 0x%02h", name, token_mask[7:0],
+                     half_mask[7:0]));
+      end_run();
+    end
+    if (half_mask >= 0 && $countones(token_mask) != 4) begin
+      fail($sformatf("case %s: mask 0x%02h has %0d bits set, not 4", name, token_mask[7:0], $countones(token_mask)));
+      end_run();
+    end
     if (hidden_size != 1024 || vocab_count < 3) begin
       fail($sformatf("case %s: H %0d and V %0d, the row time needs H 1024 and V of 3 or more", name, hidden_size,
                      vocab_count));
@@ -1803,11 +1887,7 @@ module issime_fce_tb;
     initial_reset();
     case (test_name)
       "workload": test_full_speed("workload", 1);
-      "half": test_full_speed("half", 0);
-      "half_55": test_full_speed("half_55", 0);
-      "half_f0": test_full_speed("half_f0", 0);
-      "half_33": test_full_speed("half_33", 0);
-      "half_99": test_full_speed("half_99", 0);
+      "half": test_full_speed("half", 0, 'h0F);
       "small": test_small();
       "random": test_random();
       "masks": test_masks();
@@ -1817,7 +1897,11 @@ module issime_fce_tb;
       "fabric_reset": test_fabric_reset();
       "ahb": test_ahb();
       "idle": test_idle();
-      default: fail({"unknown test ", test_name});
+      default:
+        if (half_load_mask(test_name) >= 0)
+          test_full_speed(test_name, 0, half_load_mask(test_name));
+        else
+          fail({"unknown test ", test_name});
     endcase
     end_run();
   end

@@ -46,11 +46,16 @@ def long_scale(rng):
     return ((127 + rng.randint(-10, 4)) << 23) | rng.getrandbits(23) | 1
 
 
+def hex_text(values, digits):
+    return "".join(f"{value:0{digits}x}\n" for value in values)
+
+
 def write_lines(path, values, digits):
-    path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+    path.write_text(hex_text(values, digits))
 
 
-def write_case(name, H, V, mask, ignore_index, loss_scale, targets, hidden, weights, weights2=None, retargets=()):
+def write_case(name, H, V, mask, ignore_index, loss_scale, targets, hidden, weights, weights2=None, retargets=(),
+               operands=None):
     W = H // 8
     if H % 64 or not 64 <= H <= MAX_H:
         raise ValueError(f"{name}: H = {H} is outside the testbench limits")
@@ -62,6 +67,8 @@ def write_case(name, H, V, mask, ignore_index, loss_scale, targets, hidden, weig
         raise ValueError(f"{name}: pass 2 has {len(weights2)} rows, not {V}")
     if len(retargets) > MAX_RETARGETS:
         raise ValueError(f"{name}: more than {MAX_RETARGETS} further target sets")
+    if operands is not None and (weights2 is not None or retargets):
+        raise ValueError(f"{name}: a case with shared operands has no pass 2 rows or target sets of its own")
 
     loss_words, grad_beats = fce.run_tile(H, V, mask, ignore_index, loss_scale, targets, hidden, weights, weights2)
     hidden_beats = fce.hidden_stream(targets, hidden)
@@ -85,8 +92,18 @@ def write_case(name, H, V, mask, ignore_index, loss_scale, targets, hidden, weig
     folder = CASES_DIR / name
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "config.hex", config, 8)
-    write_lines(folder / "hidden.hex", hidden_beats, 32)
-    write_lines(folder / "weight.hex", weight_beats, 32)
+    if operands is None:
+        write_lines(folder / "hidden.hex", hidden_beats, 32)
+        write_lines(folder / "weight.hex", weight_beats, 32)
+    else:
+        # The testbench reads the operand folder's files, so they must be
+        # exactly this tile's streams.
+        for file, beats in (("hidden.hex", hidden_beats), ("weight.hex", weight_beats)):
+            shared = CASES_DIR / operands / file
+            if not shared.is_file() or shared.read_text() != hex_text(beats, 32):
+                raise ValueError(f"{name}: {shared} is not the {file} of this tile")
+            (folder / file).unlink(missing_ok=True)
+        (folder / "operands.txt").write_text(f"{operands}\n")
     if weights2 is not None:
         write_lines(folder / "weight2.hex", fce.weight_stream(weights2), 32)
     if retargets:
@@ -117,11 +134,15 @@ def workload_cases():
     # and its mirror 0xF0 leave a whole lane group without an active token.
     # 0x33, 0x55 and 0x99 keep two tokens of each lane group active, one, two
     # and three slots apart.
-    size += write_case("half", H, V, 0x0F, NO_IGNORE, WORKLOAD_SCALE, targets, hidden, weights)
-    size += write_case("half_55", H, V, 0x55, NO_IGNORE, WORKLOAD_SCALE, targets, hidden, weights)
-    size += write_case("half_f0", H, V, 0xF0, NO_IGNORE, WORKLOAD_SCALE, targets, hidden, weights)
-    size += write_case("half_33", H, V, 0x33, NO_IGNORE, WORKLOAD_SCALE, targets, hidden, weights)
-    size += write_case("half_99", H, V, 0x99, NO_IGNORE, WORKLOAD_SCALE, targets, hidden, weights)
+    half_cases = {"half": 0x0F, "half_55": 0x55, "half_f0": 0xF0, "half_33": 0x33, "half_99": 0x99}
+    for name, mask in half_cases.items():
+        size += write_case(name, H, V, mask, NO_IGNORE, WORKLOAD_SCALE, targets, hidden, weights)
+
+    # every other mask with four active tokens, on the operands of workload
+    for mask in range(256):
+        if bin(mask).count("1") == 4 and mask not in half_cases.values():
+            size += write_case(f"half_{mask:02x}", H, V, mask, NO_IGNORE, WORKLOAD_SCALE, targets, hidden, weights,
+                               operands="workload")
     return size
 
 
