@@ -380,7 +380,7 @@ SIGNOFF_JOBS ?= 8
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-OWN_CHECKS := check-utilization check-vt check-port-clocks check-scan check-reset-x check-power
+OWN_CHECKS := check-utilization check-vt check-port-clocks check-scan check-reset-x bench-masks check-power
 
 .PHONY: signoff signoff-run
 signoff-run: $(BUILD_DIR)/final.gds

@@ -10,14 +10,19 @@ core_reset, fabric_reset, ahb, idle and half (4 of 8 tokens masked, token
 mask 0x0F). The sign-off command runs them on the RTL, measures coverage and
 draws the mutants. CI runs these checks on every change.
 
-The bench has four more runs, half_55, half_f0, half_33 and half_99, the
-workload tile at token masks 0x55, 0xF0, 0x33 and 0x99, for the power check
-at every mask. The sign-off command takes at most twelve runs, so ``make
-bench-masks`` builds the RTL bench with Verilator and runs these four, and
-CI runs it beside the sign-off command's checks. The power check runs all
-five half-load tiles on the final netlist and needs BENCH PASS from each.
-``make bench-masks-fault`` shows the runs failing on an unknown test name
-and on a case with one expected dHidden beat changed.
+The bench also runs the workload tile under every other token mask with
+four active tokens, for the power check. A test name of the form
+``half_XX``, with two lowercase hex digits, runs the full-speed tile of the
+case folder of that name, and the bench fails unless the case's mask equals
+the digits and has four bits set. With ``half`` (mask 0x0F) these are the 70
+masks of four tokens. The sign-off command takes at most twelve runs, so
+``make bench-masks`` builds the RTL bench with Verilator and runs the 70, and
+fails if a mask has no case. CI and ``make signoff`` run it. The power check
+runs all 70 on the final netlist and needs BENCH PASS from each.
+``make bench-masks-fault`` shows the runs failing on an unknown test name, on
+a half-load name without a case folder, on a case whose operand file names a
+missing folder, on a case whose mask differs from its name, on a mask of
+eight tokens, and on a case with one expected dHidden beat changed.
 
 Surviving mutants
 -----------------

@@ -4,11 +4,16 @@ NETLIST ?= $(BUILD_DIR)/final.v
 ODB ?= $(BUILD_DIR)/final.odb
 SPEF ?= $(BUILD_DIR)/final.spef
 POWER_ESTIMATE ?= 0
-POWER_JOBS ?= 3
+POWER_JOBS ?= 8
 VERILATOR ?= verilator
 OPENROAD ?= openroad
 
-POWER_DIR := $(BUILD_DIR)/power
+POWER_DIR ?= $(BUILD_DIR)/power
+POWER_CASES := tests/cases
+# Half load runs at every case named half or half_XX with four active tokens.
+# POWER_HALF_CASES restricts it to the cases named, for development, and the
+# check then fails on the masks left out.
+POWER_HALF_CASES ?=
 POWER_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 POWER_CELL_LIBS := $(foreach vt,LVT RVT SLVT, \
   $(POWER_NLDM)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
@@ -19,12 +24,13 @@ POWER_CELL_LIBS := $(foreach vt,LVT RVT SLVT, \
 POWER_MACRO_LIBS := $(POWER_NLDM)/fakeram_256x128.lib $(POWER_NLDM)/fakeram7_256x256.lib
 POWER_MACRO_MODELS := $(wildcard tb/macros/*.v)
 POWER_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-# Half load runs at five token masks: 0x0F (half), 0x55, 0xF0, 0x33 and 0x99.
-POWER_HALF_SCENARIOS := half half_55 half_f0 half_33 half_99
-POWER_SCENARIOS := workload $(POWER_HALF_SCENARIOS) idle
-POWER_WINDOWS := workload:pass1 workload:pass2 $(foreach scenario,$(POWER_HALF_SCENARIOS),$(scenario):pass1 $(scenario):pass2) \
-  idle:quiet
 POWER_SCOPE := fce_power_top/dut
+POWER_HALF_LIST := $(POWER_DIR)/half_scenarios
+
+# Scenarios and their windows, from the half-load list of check-power
+power_scenarios = workload $$(cut -d' ' -f1 $(1)) idle
+power_windows = $$(for scenario in $(call power_scenarios,$(1)); do \
+  if [ $$scenario = idle ]; then echo idle:quiet; else echo $$scenario:pass1 $$scenario:pass2; fi; done)
 
 .PHONY: check-power check-power-fault power-activity power-reports power-inputs
 
@@ -77,12 +83,17 @@ $(POWER_DIR)/obj/power_sim: $(POWER_DIR)/sim.inputs
 # Bench runs and windows
 # Each scenario runs once to the bench's verdict, and once more for each of
 # its windows, which dumps that window alone. At most POWER_JOBS run at once.
+# A window's raw dump is removed once its pin-level copy is written, except
+# idle's, which check-power-fault cuts short.
 power-activity: $(POWER_DIR)/obj/power_sim
 	@echo "== power: bench runs"
 	@rm -rf $(POWER_DIR)/runs $(POWER_DIR)/activity
 	@mkdir -p $(POWER_DIR)/runs $(POWER_DIR)/activity
+	@$(PYTHON) scripts/power/power_check.py scenarios --cases $(POWER_CASES) --only $(POWER_HALF_CASES) \
+	  --output $(POWER_HALF_LIST)
 	@start=$$(date +%s); \
-	printf '%s\n' $(POWER_SCENARIOS) $(POWER_WINDOWS) | xargs -P $(POWER_JOBS) -I{} sh -c '\
+	printf '%s\n' $(call power_scenarios,$(POWER_HALF_LIST)) $(call power_windows,$(POWER_HALF_LIST)) \
+	| xargs -P $(POWER_JOBS) -I{} sh -c '\
 	  run={}; scenario=$${run%%:*}; window=$${run#*:}; \
 	  if [ "$$window" = "$$run" ]; then \
 	    $(POWER_DIR)/obj/power_sim +test=$$scenario > $(POWER_DIR)/runs/$$scenario.log 2>&1; \
@@ -91,36 +102,47 @@ power-activity: $(POWER_DIR)/obj/power_sim
 	      +power_vcd=$(POWER_DIR)/runs/$${scenario}_$$window.vcd > $(POWER_DIR)/runs/$${scenario}_$$window.log 2>&1; \
 	  fi || { echo "check-power: bench run $$run failed"; exit 1; }' \
 	  || { echo "check-power: a bench run failed"; exit 1; }; \
-	printf '%s\n' $(POWER_WINDOWS) | xargs -P $(POWER_JOBS) -I{} sh -c '\
+	echo "power bench runs $$(( $$(date +%s) - start )) s" | tee $(POWER_DIR)/runs.runtime; \
+	start=$$(date +%s); \
+	printf '%s\n' $(call power_windows,$(POWER_HALF_LIST)) | xargs -P $(POWER_JOBS) -I{} sh -c '\
 	  run={}; scenario=$${run%%:*}; window=$${run#*:}; \
-	  $(PYTHON) scripts/power/power_check.py window $$scenario $$window --verdict $(POWER_DIR)/runs/$$scenario.log \
-	    --dump-log $(POWER_DIR)/runs/$${scenario}_$$window.log --dump $(POWER_DIR)/runs/$${scenario}_$$window.vcd \
-	    --pins $(POWER_DIR)/pins.json --output $(POWER_DIR)/activity' \
+	  $(PYTHON) scripts/power/power_check.py window $$scenario $$window --scenarios $(POWER_HALF_LIST) \
+	    --verdict $(POWER_DIR)/runs/$$scenario.log --dump-log $(POWER_DIR)/runs/$${scenario}_$$window.log \
+	    --dump $(POWER_DIR)/runs/$${scenario}_$$window.vcd --pins $(POWER_DIR)/pins.json \
+	    --output $(POWER_DIR)/activity || exit 1; \
+	  [ $$scenario = idle ] || rm $(POWER_DIR)/runs/$${scenario}_$$window.vcd' \
 	  || { echo "check-power: a window could not be taken"; exit 1; }; \
-	echo "power activity $$(( $$(date +%s) - start )) s" | tee $(POWER_DIR)/activity.runtime
+	echo "power windows $$(( $$(date +%s) - start )) s" | tee $(POWER_DIR)/activity.runtime
 
-# OpenROAD sessions, one for each scenario
+# OpenROAD sessions
+# Loading the database and SPEF takes about as long as a window's power, so
+# the scenarios are dealt out to POWER_JOBS sessions, which each load them
+# once. A session writes a session file for each of its scenarios.
+# $(call power_session,ACTIVITY,BATCH,SCENARIOS,OUT)
 define power_session
-	POWER_ACTIVITY=$(1) POWER_SCENARIO=$(2) POWER_OUT=$(3) \
+	POWER_ACTIVITY=$(1) POWER_BATCH=$(2) POWER_SCENARIOS="$(3)" POWER_OUT=$(4) \
 	POWER_LIBS="$(POWER_CELL_LIBS) $(POWER_MACRO_LIBS)" POWER_ODB=$(ODB) POWER_SPEF=$(SPEF) \
 	POWER_ESTIMATE=$(POWER_ESTIMATE) POWER_SDC=constraints/func.sdc POWER_SCOPE=$(POWER_SCOPE) \
-	$(OPENROAD) -no_splash -no_init -exit -threads 1 scripts/power/power.tcl > $(3)/$(2).log 2>&1
+	$(OPENROAD) -no_splash -no_init -exit -threads 1 scripts/power/power.tcl > $(4)/$(2).log 2>&1
 endef
 
 power-reports: power-activity
 	@echo "== power: OpenROAD"
 	@rm -rf $(POWER_DIR)/reports
 	@mkdir -p $(POWER_DIR)/reports
-	@cp $(POWER_DIR)/activity/*.span $(POWER_DIR)/reports/
+	@cp $(POWER_DIR)/activity/*.span $(POWER_HALF_LIST) $(POWER_DIR)/reports/
 	@start=$$(date +%s); \
-	printf '%s\n' $(POWER_SCENARIOS) | xargs -P $(POWER_JOBS) -I{} sh -c '\
-	  $(call power_session,$(POWER_DIR)/activity,{},$(POWER_DIR)/reports) \
-	    || { tail -n 20 $(POWER_DIR)/reports/{}.log; exit 1; }' \
+	printf '%s\n' $(call power_scenarios,$(POWER_HALF_LIST)) \
+	| awk -v jobs=$(POWER_JOBS) '{ batch[(NR - 1) % jobs] = batch[(NR - 1) % jobs] " " $$0 } \
+	    END { for (number in batch) print "batch_" number batch[number] }' \
+	| xargs -P $(POWER_JOBS) -I{} sh -c 'set -- {}; batch=$$1; shift; \
+	  $(call power_session,$(POWER_DIR)/activity,$$batch,$$*,$(POWER_DIR)/reports) \
+	    || { tail -n 20 $(POWER_DIR)/reports/$$batch.log; exit 1; }' \
 	  || { echo "check-power: an OpenROAD session failed"; exit 1; }; \
 	echo "power reports $$(( $$(date +%s) - start )) s" | tee $(POWER_DIR)/reports.runtime
 
 check-power: power-reports
-	@$(PYTHON) scripts/power/power_check.py report $(POWER_DIR)/reports
+	@$(PYTHON) scripts/power/power_check.py report $(POWER_DIR)/reports --cases $(POWER_CASES)
 
 # Bad activity must fail the check: an idle dump cut short, and an idle window
 # that carries full-load toggling. Both start from the runs of check-power, and
@@ -130,25 +152,29 @@ check-power-fault: power-inputs
 	@rm -rf $(POWER_DIR)/fault
 	@mkdir -p $(POWER_DIR)/fault/truncated $(POWER_DIR)/fault/loaded_idle $(POWER_DIR)/fault/reports
 	$(PYTHON) tests/faults/power_bad_activity.py truncate $(POWER_DIR) $(POWER_DIR)/fault/truncated
-	@if $(PYTHON) scripts/power/power_check.py window idle quiet --verdict $(POWER_DIR)/runs/idle.log \
+	@if $(PYTHON) scripts/power/power_check.py window idle quiet --scenarios $(POWER_HALF_LIST) \
+	    --verdict $(POWER_DIR)/runs/idle.log \
 	    --dump-log $(POWER_DIR)/runs/idle_quiet.log --dump $(POWER_DIR)/fault/truncated/idle_quiet.vcd \
 	    --pins $(POWER_DIR)/pins.json --output $(POWER_DIR)/fault/truncated; then \
 	  echo "check-power-fault: the check took an idle dump that was cut short"; exit 1; fi
 	$(PYTHON) tests/faults/power_bad_activity.py loaded-idle $(POWER_DIR) $(POWER_DIR)/fault/loaded_idle
 	@cp $(POWER_DIR)/reports/* $(POWER_DIR)/fault/reports/
-	@$(call power_session,$(POWER_DIR)/fault/loaded_idle,idle,$(POWER_DIR)/fault/reports) \
-	  || { tail -n 20 $(POWER_DIR)/fault/reports/idle.log; exit 1; }
-	@if $(PYTHON) scripts/power/power_check.py report $(POWER_DIR)/fault/reports > $(POWER_DIR)/fault/report.txt; then \
+	@$(call power_session,$(POWER_DIR)/fault/loaded_idle,loaded_idle,idle,$(POWER_DIR)/fault/reports) \
+	  || { tail -n 20 $(POWER_DIR)/fault/reports/loaded_idle.log; exit 1; }
+	@if $(PYTHON) scripts/power/power_check.py report $(POWER_DIR)/fault/reports --cases $(POWER_CASES) \
+	    > $(POWER_DIR)/fault/report.txt; then \
 	  cat $(POWER_DIR)/fault/report.txt; echo "check-power-fault: the check took an idle window with full-load toggling"; exit 1; fi
 	@cat $(POWER_DIR)/fault/report.txt
 	@grep -q '^FAIL: idle power' $(POWER_DIR)/fault/report.txt \
 	  || { echo "check-power-fault: the check failed, but not on the idle ratio"; exit 1; }
 	@echo "check-power-fault: both broken inputs failed the check, as they must"
 
-# Power table: scenarios split by part and unit, the SRAMs as the
+# Power table: half load by token mask class, full load and the best and
+# worst masks of check-power split by unit and by clock gate, the SRAMs as the
 # requirements count them, and standard-cell leakage at every corner. It reads
-# the windows that check-power took, so that runs first.
+# the reports and windows of check-power, so that runs first.
 POWER_ACTIVITY ?= $(POWER_DIR)/activity
+POWER_CHECK_DIR := $(POWER_DIR)/reports
 POWER_TABLE_DIR := $(POWER_DIR)/table
 POWER_CORNERS := SS TT FF
 power_corner_libs = $(foreach vt,LVT RVT SLVT, \
@@ -167,41 +193,57 @@ define power_table_session
 	  || { tail -n 20 $(5)/$(1)_$(2).log; echo "power-table: the $(1) session at $(2) failed"; exit 1; }
 endef
 
-# $(call power_table_report,REPORTS,ACTIVITY,OUTPUT)
-power_table_report = $(PYTHON) scripts/power/power_table.py --reports $(1) --activity $(2) --netlist $(NETLIST) \
-  --liberty $(call power_corner_libs,TT) \
+# $(call power_table_report,REPORTS,CHECK,ACTIVITY,OUTPUT)
+power_table_report = $(PYTHON) scripts/power/power_table.py table --reports $(1) --check $(2) --activity $(3) \
+  --netlist $(NETLIST) --liberty $(call power_corner_libs,TT) \
   --corner-liberty $(foreach corner,$(POWER_CORNERS),$(corner)=$(POWER_NLDM)/asap7sc7p5t_SEQ_RVT_$(corner)_nldm_220123.lib) \
-  --output $(3)
+  --output $(4)
 
 .PHONY: power-table power-table-fault
 
-# One OpenROAD session at a time, since each holds the whole database
+# Full load, idle and the best and worst masks run with instance power at TT,
+# and full load alone at the other corners. Every other mask's figures come
+# from check-power.
 power-table: power-inputs
 	@test -n "$(SPEF)" || { echo "power-table: the table needs the SPEF"; exit 1; }
-	@for window in $(subst :,_,$(POWER_WINDOWS)); do \
-	  test -r $(POWER_ACTIVITY)/$$window.vcd -a -r $(POWER_ACTIVITY)/$$window.span \
-	    || { echo "power-table: no window $$window in $(POWER_ACTIVITY) (run make check-power first)"; exit 1; }; \
-	done
 	@rm -rf $(POWER_TABLE_DIR)
 	@mkdir -p $(POWER_TABLE_DIR)
-	@echo "== power table: OpenROAD"
-	@start=$$(date +%s); \
-	$(foreach scenario,$(POWER_SCENARIOS),$(call power_table_session,$(scenario),TT,1,$(POWER_ACTIVITY),$(POWER_TABLE_DIR));) \
-	$(foreach corner,$(filter-out TT,$(POWER_CORNERS)),$(call power_table_session,workload,$(corner),0,$(POWER_ACTIVITY),$(POWER_TABLE_DIR));) \
+	@extremes=$$($(PYTHON) scripts/power/power_table.py extremes --check $(POWER_CHECK_DIR)) \
+	  || { echo "$$extremes"; echo "power-table: no best and worst half load from check-power (run make check-power first)"; \
+	       exit 1; }; \
+	scenarios=$$(printf '%s\n' workload $$extremes idle | awk '!seen[$$0]++'); \
+	for scenario in $$scenarios; do \
+	  for window in $$(if [ $$scenario = idle ]; then echo quiet; else echo pass1 pass2; fi); do \
+	    test -r $(POWER_ACTIVITY)/$${scenario}_$$window.vcd -a -r $(POWER_ACTIVITY)/$${scenario}_$$window.span \
+	      || { echo "power-table: no window $${scenario}_$$window in $(POWER_ACTIVITY) (run make check-power first)"; \
+	           exit 1; }; \
+	  done; \
+	done; \
+	echo "== power table: OpenROAD for $$(echo $$scenarios) at TT, workload at $(filter-out TT,$(POWER_CORNERS))"; \
+	start=$$(date +%s); \
+	{ for scenario in $$scenarios; do echo "$$scenario TT 1"; done; \
+	  for corner in $(filter-out TT,$(POWER_CORNERS)); do echo "workload $$corner 0"; done; } \
+	| xargs -P $(POWER_JOBS) -I{} sh -c 'set -- {}; \
+	  $(call power_table_session,$$1,$${2},$$3,$(POWER_ACTIVITY),$(POWER_TABLE_DIR))' \
+	  || { echo "power-table: an OpenROAD session failed"; exit 1; }; \
 	echo "power table sessions $$(( $$(date +%s) - start )) s" | tee $(POWER_TABLE_DIR)/sessions.runtime
-	@$(call power_table_report,$(POWER_TABLE_DIR),$(POWER_ACTIVITY),$(POWER_TABLE_DIR)/power_table.txt)
+	@start=$$(date +%s); \
+	$(call power_table_report,$(POWER_TABLE_DIR),$(POWER_CHECK_DIR),$(POWER_ACTIVITY),$(POWER_TABLE_DIR)/power_table.txt) \
+	  || exit 1; \
+	echo "power table report $$(( $$(date +%s) - start )) s" | tee $(POWER_TABLE_DIR)/report.runtime
 
-# Broken session outputs that the table must reject, each for its own reason
-POWER_TABLE_FAULTS := cut-instances no-corner
+# Broken inputs that the table must reject, each for its own reason. Each
+# fault works on copies of the table's sessions and of the check-power reports.
+POWER_TABLE_FAULTS := cut-instances no-corner no-check-report
 
 power-table-fault:
 	@test -r $(POWER_TABLE_DIR)/power_table.txt || { echo "power-table-fault: run make power-table first"; exit 1; }
 	@rm -rf $(POWER_DIR)/table_fault
 	@mkdir -p $(POWER_DIR)/table_fault
 	@for fault in $(POWER_TABLE_FAULTS); do \
-	  $(PYTHON) tests/faults/power_table_bad_input.py $$fault $(POWER_TABLE_DIR) $(POWER_DIR)/table_fault/$$fault \
-	    --expected $(POWER_DIR)/table_fault/$$fault.expected || exit 1; \
-	  if $(call power_table_report,$(POWER_DIR)/table_fault/$$fault,$(POWER_ACTIVITY),$(POWER_DIR)/table_fault/$$fault.txt) \
+	  $(PYTHON) tests/faults/power_table_bad_input.py $$fault $(POWER_TABLE_DIR) $(POWER_CHECK_DIR) \
+	    $(POWER_DIR)/table_fault/$$fault --expected $(POWER_DIR)/table_fault/$$fault.expected || exit 1; \
+	  if $(call power_table_report,$(POWER_DIR)/table_fault/$$fault/table,$(POWER_DIR)/table_fault/$$fault/check,$(POWER_ACTIVITY),$(POWER_DIR)/table_fault/$$fault.txt) \
 	      > $(POWER_DIR)/table_fault/$$fault.log; then \
 	    cat $(POWER_DIR)/table_fault/$$fault.log; echo "power-table-fault: the table took $$fault"; exit 1; fi; \
 	  cat $(POWER_DIR)/table_fault/$$fault.log; \

@@ -1,8 +1,9 @@
-# Power of the final database at TT, for the activity of each window
+# Power of the final database at TT, for the activity of each window of a batch of scenarios
 
 set pre_tree_stages {synth floorplan tapcell pdn scan global_place stitch place place_repair}
 set out $::env(POWER_OUT)
-set session [open $out/$::env(POWER_SCENARIO).session w]
+set batch $::env(POWER_BATCH)
+set facts [list "session $batch"]
 
 proc require_file {path what} {
   if {$path eq "" || ![file readable $path]} {
@@ -27,7 +28,7 @@ if {$property eq "NULL"} {
 }
 set stage [$property getValue]
 set tree_built [expr {$stage ni $pre_tree_stages}]
-puts $session "stage $stage"
+lappend facts "stage $stage"
 
 # The port budgets of the constraints follow the tree once it exists, as in
 # the flow, so the flag is set before they are read.
@@ -36,45 +37,51 @@ require_file $::env(POWER_SDC) "constraints"
 read_sdc $::env(POWER_SDC)
 if {$tree_built} {
   set_propagated_clock [all_clocks]
-  puts $session "clocks propagated"
+  lappend facts "clocks propagated"
 } else {
-  puts $session "clocks ideal"
+  lappend facts "clocks ideal"
 }
 
 # Parasitics
 if {$::env(POWER_SPEF) ne ""} {
   require_file $::env(POWER_SPEF) "SPEF"
   read_spef $::env(POWER_SPEF)
-  puts $session "parasitics spef"
+  lappend facts "parasitics spef"
 } elseif {$::env(POWER_ESTIMATE) eq "1"} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
-  puts $session "parasitics estimate"
+  lappend facts "parasitics estimate"
 } else {
   error "no SPEF given, and estimates are not allowed (POWER_ESTIMATE=1 allows them for development)"
 }
-flush $session
 
 # Windows
 # Every VCD annotates the same pins, so each read replaces the last one's
-# activities completely. Window names hold no underscore, so the scenario's
-# own windows are the files named after it and one more word. half must not
-# read half_55's.
-set vcds {}
-foreach vcd [lsort [glob -nocomplain $::env(POWER_ACTIVITY)/$::env(POWER_SCENARIO)_*.vcd]] {
-  if {[regexp "^$::env(POWER_SCENARIO)_\[a-z0-9\]+\$" [file rootname [file tail $vcd]]]} {
-    lappend vcds $vcd
+# activities completely, also across the scenarios of a batch. Window names
+# hold no underscore, so a scenario's own windows are the files named after
+# it and one more word. half must not read half_55's. Each scenario has a
+# session file of its own, which lists the windows as they are done.
+foreach scenario $::env(POWER_SCENARIOS) {
+  set vcds {}
+  foreach vcd [lsort [glob -nocomplain $::env(POWER_ACTIVITY)/${scenario}_*.vcd]] {
+    if {[regexp "^${scenario}_\[a-z0-9\]+\$" [file rootname [file tail $vcd]]]} {
+      lappend vcds $vcd
+    }
   }
-}
-if {![llength $vcds]} {
-  error "no window VCD of $::env(POWER_SCENARIO) in $::env(POWER_ACTIVITY)"
-}
-foreach vcd $vcds {
-  set name [file rootname [file tail $vcd]]
-  read_vcd -scope $::env(POWER_SCOPE) $vcd
-  report_activity_annotation > $out/$name.annotation
-  report_power -format json -digits 6 > $out/$name.json
-  puts $session "window $name"
+  if {![llength $vcds]} {
+    error "no window VCD of $scenario in $::env(POWER_ACTIVITY)"
+  }
+
+  set session [open $out/$scenario.session w]
+  puts $session [join $facts "\n"]
   flush $session
+  foreach vcd $vcds {
+    set name [file rootname [file tail $vcd]]
+    read_vcd -scope $::env(POWER_SCOPE) $vcd
+    report_activity_annotation > $out/$name.annotation
+    report_power -format json -digits 6 > $out/$name.json
+    puts $session "window $name"
+    flush $session
+  }
+  close $session
 }
-close $session
