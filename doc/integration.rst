@@ -17,13 +17,13 @@ folder, and ``make signoff`` at commit 4927123 ran the sign-off command on
 it. The sign-off run gave SIGNOFF PASS with 28 checks passed and nothing
 held pending, with setup slack of +1.65 ps and hold slack of +1.0 ps over
 both modes and all corners. The views and the project's own checks, which
-the same ``make signoff`` ran afterwards, passed too. Release 1.0.1 changed
-only views, analyses, tests and documents, and its power check, which now
-judges five token masks, fails at 0x33, 0x55 and 0x99 (see Power). Its
-figures come from the same database: the timing models, the views check and
-the IR drop at full load were run on r10 at commit 96ac2f2, and the power
-check at five token masks and the power table at commit d2c036f (see the
-release record). The tables are written by ``make power-table``, ``make
+the same ``make signoff`` ran afterwards, passed too. Releases 1.0.1 and
+1.0.2 changed only views, analyses, tests and documents, on the same
+database. The timing models, the views check and the IR drop at full load
+were run on r10 at commit 96ac2f2 (release 1.0.1). The power check, which
+now judges all 70 token masks with four active tokens and fails at 68 of
+them, and the power table were run at commit ff7e26b (release 1.0.2, see
+Power and the release records). The tables are written by ``make power-table``, ``make
 ir-table``, ``make ir-full-load`` and ``make interface-timing``, and the
 figures here should be replaced with theirs for each new run.
 
@@ -650,18 +650,19 @@ Power
 -----
 
 Power is taken at TT (0.70 V, 25 C) from testbench activity on r10's final
-netlist with SPEF, over the same steady window of rows for full load and for
-4 of 8 tokens masked, and over 3,072 cycles of the idle stretch. The
-requirement does not say which four tokens are masked, so half load runs at
-five token masks (a set bit is an active token). 0x0F and its mirror 0xF0
-each leave one lane group (tokens 0 to 3 and 4 to 7) without an active
-token. 0x33, 0x55 and 0x99 keep two active tokens in each lane group, one,
-two and three slots apart. The figure against the limit is the worst mask. The SRAMs are
-counted as the requirement counts them, 5 mW per 256x256 and 3 mW per
+netlist with SPEF. Full load and half load (4 of 8 tokens masked) are
+measured over the same steady window of rows, one pass 1 row of 1,024 cycles
+and one pass 2 row of 3,072 cycles weighted by their length, and idle over
+3,072 cycles of the idle stretch. The requirement does not say which four
+tokens are masked, so half load runs at every one of the 70 token masks with
+four active tokens (a set bit is an active token), each from a case folder
+of its own, and the figure against the limit is the worst mask. The SRAMs
+are counted as the requirement counts them, 5 mW per 256x256 and 3 mW per
 256x128 in each cycle in which the macro's clock rises with ``ce_in`` high.
 The requirement does not define "while accessed" further, and this is our
 reading. Their figures and the block totals rest on the abstract SRAM model
-and are estimates.
+and are estimates. The figures below come from ``make check-power`` and
+``make power-table`` at commit ff7e26b (release 1.0.2).
 
 .. list-table::
    :header-rows: 1
@@ -682,23 +683,7 @@ and are estimates.
      -
      - 6.714
      - 30.287
-   * - 4 of 8 masked, 0x0F
-     - 8.229
-     - 5.711
-     - 0.181
-     - 14.120
-     - 59.9% (limit 60%)
-     - 3.589
-     - 17.710
-   * - 4 of 8 masked, 0x55
-     - 8.728
-     - 5.679
-     - 0.173
-     - 14.579
-     - 61.8% (limit 60%)
-     - 3.402
-     - 17.981
-   * - 4 of 8 masked, 0xF0
+   * - Best mask, 0xF0
      - 8.185
      - 5.418
      - 0.181
@@ -706,22 +691,14 @@ and are estimates.
      - 58.5% (limit 60%)
      - 3.594
      - 17.378
-   * - 4 of 8 masked, 0x33
-     - 8.815
-     - 5.828
-     - 0.173
-     - 14.816
-     - 62.9% (limit 60%)
-     - 3.402
-     - 18.218
-   * - 4 of 8 masked, 0x99
-     - 8.813
-     - 5.789
-     - 0.172
-     - 14.775
-     - 62.7% (limit 60%)
-     - 3.402
-     - 18.176
+   * - Worst mask, 0x1E
+     - 9.052
+     - 6.127
+     - 0.178
+     - 15.357
+     - 65.1% (limit 60%)
+     - 3.594
+     - 18.951
    * - Idle
      - 1.391
      - 0.644
@@ -731,28 +708,401 @@ and are estimates.
      - 0.000
      - 2.248
 
-In r10 the idle ratio is met. The half-load ratio is met at 0x0F, by only
-0.1 points, and at 0xF0, but not at the three masks that keep two active
-tokens in each lane group: 62.9% at 0x33, 62.7% at 0x99 and 61.8% at 0x55.
-Under these three masks each lane group, with two of its four tokens active,
-draws about 62% of its full-load power (2.244 mW for both under 0x33,
-against 1.775 mW under 0x0F), and the clock tree draws 4.486 to 4.503 mW
-against 4.055 mW. The clock gates follow the group and not the token. A lane
-group's region clock runs through the dHidden, dWeight and drain phases as
-soon as one of its tokens is active, each lane clock stays on for four edges
-after an operation, which by the RTL keeps it on for six of every eight
-dWeight edges under 0x55, and the output stage clocks lane group B's sum
-registers whenever any of tokens 4 to 7 is active. A design change would
-gate these by token. Of the masks run, only those that empty a lane group
-meet the half-load target, and the other 65 masks of four tokens were not
-run.
+The idle ratio is met. The half-load ratio is met at only two of the 70
+masks, 0x0F (59.9%) and 0xF0 (58.5%), the two that leave a lane group
+without an active token. The other 68 exceed the limit, from 61.8% at 0x55
+to 65.1% at 0x1E (tokens 1 to 4).
 
-The largest standard-cell users at full load are the dot-product array
-``u_dot`` (7.792 mW), the clock tree with its clock gates (6.274 mW), the
-pipeline registers of the top level (3.179 mW), the lane groups
-``u_lane_group_b`` and ``u_lane_group_a`` (1.900 and 1.706 mW) and the
-output stage ``u_grad_out`` (1.172 mW). In idle the clock tree takes 1.598
-of the 2.248 mW.
+Half load by mask
+~~~~~~~~~~~~~~~~~
+
+The gating sees a mask in three ways, which the RTL sets. A lane group's
+region clock runs through the dHidden and dWeight phases as soon as one of
+its four tokens is active, and its lane clock follows its own tokens'
+operations, so the split of active tokens between lane group A (tokens 0 to
+3) and B (tokens 4 to 7) sets the lane groups' cost, and the output stage
+clocks group B's sum registers unless group B has no active token. In the
+dHidden phase the sequencer walks the token pairs t and t + 4, one token of
+each group, reads each pair's weight words once for both tokens and keeps
+the dot-product region on for the pair's 256 cycles when either token is
+active, so the number of pairs with an active token sets the cost there.
+Which dHidden buffer a token uses (buffer k serves tokens 2k and 2k + 1)
+changes only which macro is accessed. Within a class the masks differ only
+in their data. Every mask, grouped by its split and its dHidden buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tokens in A-B
+     - dHidden buffers
+     - Masks
+     - Share of full load, highest first
+   * - 4-0
+     - 0, 1
+     - 1
+     - 0x0F 59.9%
+   * - 3-1
+     - 0, 1, 2
+     - 8
+     - 0x1E 65.1%, 0x2D 64.8%, 0x2E 64.7%, 0x2B 64.5%, 0x27 64.2%, 0x1B 64.1%, 0x17 63.8%, 0x1D 63.8%
+   * - 3-1
+     - 0, 1, 3
+     - 8
+     - 0x4B 64.9%, 0x87 64.6%, 0x4E 64.3%, 0x8E 64.1%, 0x8B 63.9%, 0x4D 63.7%, 0x47 63.7%, 0x8D 63.6%
+   * - 2-2
+     - 0, 2
+     - 1
+     - 0x33 62.9%
+   * - 2-2
+     - 0, 3
+     - 1
+     - 0xC3 64.4%
+   * - 2-2
+     - 1, 2
+     - 1
+     - 0x3C 64.4%
+   * - 2-2
+     - 1, 3
+     - 1
+     - 0xCC 62.6%
+   * - 2-2
+     - 0, 1, 2
+     - 4
+     - 0x36 63.9%, 0x3A 63.9%, 0x39 63.6%, 0x35 62.9%
+   * - 2-2
+     - 0, 1, 3
+     - 4
+     - 0xC6 63.6%, 0xCA 63.5%, 0xC9 63.5%, 0xC5 62.9%
+   * - 2-2
+     - 0, 2, 3
+     - 4
+     - 0xA3 63.9%, 0x63 63.8%, 0x93 63.6%, 0x53 63.5%
+   * - 2-2
+     - 1, 2, 3
+     - 4
+     - 0xAC 63.8%, 0x6C 63.7%, 0x9C 63.6%, 0x5C 63.6%
+   * - 2-2
+     - 0, 1, 2, 3
+     - 16
+     - 0x96 64.6%, 0x69 64.5%, 0x5A 64.4%, 0xA6 64.1%, 0xA5 64.0%, 0x6A 63.9%, 0xA9 63.7%, 0x9A 63.5%, 0x59 63.5%, 0x56 63.5%, 0xAA 63.1%, 0x95 63.0%, 0x66 63.0%, 0x65 62.8%, 0x99 62.7%, 0x55 61.8%
+   * - 1-3
+     - 0, 2, 3
+     - 8
+     - 0xD2 63.5%, 0xE1 63.3%, 0xE2 63.0%, 0xB2 62.9%, 0x72 62.6%, 0xB1 62.4%, 0xD1 62.4%, 0x71 62.0%
+   * - 1-3
+     - 1, 2, 3
+     - 8
+     - 0xB4 63.4%, 0x78 63.3%, 0xE8 62.7%, 0xB8 62.6%, 0xD8 62.6%, 0xE4 62.5%, 0xD4 62.4%, 0x74 62.1%
+   * - 0-4
+     - 2, 3
+     - 1
+     - 0xF0 58.5%
+
+By split and token pairs the spread is plain. The masks that spread their
+tokens over all four pairs are the worst of each split.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tokens in A-B
+     - Token pairs with an active token
+     - Masks
+     - Share of full load
+   * - 4-0
+     - 4
+     - 1
+     - 59.9%
+   * - 3-1
+     - 3
+     - 12
+     - 63.6% to 64.7%
+   * - 3-1
+     - 4
+     - 4
+     - 64.6% to 65.1%
+   * - 2-2
+     - 2
+     - 6
+     - 61.8% to 63.1%
+   * - 2-2
+     - 3
+     - 24
+     - 62.8% to 64.1%
+   * - 2-2
+     - 4
+     - 6
+     - 64.0% to 64.6%
+   * - 1-3
+     - 3
+     - 12
+     - 62.0% to 63.0%
+   * - 1-3
+     - 4
+     - 4
+     - 63.3% to 63.5%
+   * - 0-4
+     - 4
+     - 1
+     - 58.5%
+
+Where half-load power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power table splits standard-cell power by unit. A register that
+flattening names after a top-level net (a unit's output register, such as a
+lane group's sums) is counted in the unit whose clock gate clocks it. The
+last column is the power at the worst mask less the full-load power times
+the share of active tokens (4 of 8, or k of 4 for a lane group with k active
+tokens), which is the part that does not fall with the tokens.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (mW)
+     - Full load
+     - 0xF0
+     - 0x1E
+     - Idle
+     - Over token share at 0x1E
+   * - Dot-product array ``u_dot``
+     - 8.283
+     - 4.595
+     - 4.550
+     - 0.072
+     - 0.409
+   * - Statistics ``u_stats``
+     - 0.307
+     - 0.169
+     - 0.174
+     - 0.030
+     - 0.020
+   * - Gradient ``u_grad``
+     - 0.130
+     - 0.071
+     - 0.072
+     - 0.012
+     - 0.007
+   * - Lane group A ``u_lane_group_a``
+     - 2.877
+     - 0.048
+     - 2.536
+     - 0.032
+     - 0.379
+   * - Lane group B ``u_lane_group_b``
+     - 2.977
+     - 3.045
+     - 1.109
+     - 0.031
+     - 0.365
+   * - Output stage ``u_grad_out``
+     - 1.229
+     - 0.807
+     - 1.140
+     - 0.067
+     - 0.526
+   * - Sequencer ``u_seq``
+     - 0.135
+     - 0.134
+     - 0.137
+     - 0.104
+     - 0.069
+   * - Top-level registers and clock gate enables
+     - 0.167
+     - 0.176
+     - 0.173
+     - 0.141
+     - 0.089
+   * - Staging and stream logic
+     - 1.195
+     - 0.502
+     - 0.948
+     - 0.161
+     - 0.351
+   * - of which the dHidden buffers' data and address logic
+     - 0.947
+     - 0.256
+     - 0.705
+     - 0.006
+     - 0.231
+   * - Clock tree and clock gates
+     - 6.274
+     - 4.237
+     - 4.518
+     - 1.598
+     - 1.382
+
+The clock tree splits by gate, each gate with the tree cells below it down
+to the next gate, and each root with its ungated trunk. The duty is the
+gate's rising output edges over core_clk's in the pass 2 row (3,072 cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Full load (mW)
+     - 0x1E (mW)
+     - Duty, full load
+     - Duty, 0x1E
+   * - core_clk trunk (ungated)
+     - 297
+     - 1.467
+     - 1.467
+     - 100%
+     - 100%
+   * - fabric_clk trunk (ungated)
+     - 157
+     - 0.097
+     - 0.097
+     -
+     -
+   * - Lane group A region ``u_lane_a_gate``
+     - 143
+     - 0.108
+     - 0.108
+     - 66.93%
+     - 66.93%
+   * - Lane group B region ``u_lane_b_gate``
+     - 143
+     - 0.153
+     - 0.153
+     - 66.96%
+     - 66.96%
+   * - Lane clock A ``u_lane_group_a.u_lane_gate``
+     - 1,068
+     - 0.743
+     - 0.650
+     - 66.73%
+     - 58.40%
+   * - Lane clock B ``u_lane_group_b.u_lane_gate``
+     - 1,068
+     - 0.794
+     - 0.299
+     - 66.73%
+     - 25.07%
+   * - Dot-product region ``u_dot_gate`` and its six macro clocks
+     - 76
+     - 0.204
+     - 0.164
+     - 100%
+     - 84.08%
+   * - Operands, multipliers and word tree in ``u_dot`` (7 gates)
+     - 2,123
+     - 1.980
+     - 1.014
+     - 2.3% to 100%
+     - 1.2% to 50%
+   * - Output stage ``u_output_gate``, ``u_add_gate``, ``u_group_b_gate`` and 20 more
+     - 2,247
+     - 0.347
+     - 0.347
+     - 1.4% to 33.95%
+     - 1.4% to 33.95%
+   * - Statistics ``u_stats_gate`` and gradient ``u_grad_gate``
+     - 2,654
+     - 0.337
+     - 0.175
+     - 0% and 12.99%
+     - 0% and 6.51%
+
+At 0x1E the standard cells draw 3.570 mW more than half of full load, where
+the limit allows 2.357 mW (10 points). The part over the token share falls
+into six causes. Their sum, 3.621 mW, is a little more than 3.570 mW
+because a lane group's share is counted from its own tokens.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause at 0x1E
+     - Over token share (mW)
+     - Against the power plan
+   * - Ungated clock trunks, the sequencer, top-level registers, stream and
+       staging logic
+     - 1.060 (0.782 in the trunks)
+     - As planned
+   * - Lane groups' region and lane clocks with their registers
+     - 1.095
+     - Coarser
+   * - Output stage, one beat a word whatever the mask
+     - 0.700
+     - As planned
+   * - Dot-product array and region, per token pair in the dHidden phase
+     - 0.495
+     - As planned
+   * - dHidden write data toggling in the dWeight phase
+     - 0.231
+     - Not covered
+   * - Statistics, gradient and the rest
+     - 0.040
+     - As planned
+
+RTL causes
+~~~~~~~~~~
+
+The counts below are per pass 2 row of 3,072 cycles, with its logit,
+dHidden and dWeight phases of 1,024 cycles each, and come from the RTL. The
+duties above confirm each of them.
+
+#. Lane group region clock. ``fce_seq`` raises ``lane_issue`` for a group
+   through the whole dHidden, dWeight and drain phases when any of the
+   group's four tokens is active, and the top level adds the group's tags in
+   flight. The region clock therefore runs 2,048 cycles a row at full load
+   and at any mask with an active token in the group. A group's dHidden
+   operations fall only in the 256-cycle periods of its active tokens'
+   pairs, so a group with k active tokens is clocked (4 - k) x 256 cycles a
+   row with nothing in flight (256 for group A and 768 for group B at 0x1E).
+   These edges clock the 143 registers of the group's tag pipeline, dHidden
+   read and write enables and addresses and feedback selects, and the
+   clocks of the group's two dHidden macros, whose gates take the same
+   enable. The power plan runs a lane group only while it has operations in
+   flight, so this is coarser than the plan's region level.
+#. Lane clock tail. Each operation holds the lane clock for four edges, at
+   tags 5 to 8. In the dWeight phase a group with k active tokens issues k
+   operations two cycles apart in each 8-cycle word, so its lane clock runs
+   2k + 2 edges a word, two more than its operations fill, whenever k is 1
+   to 3. That is 256 edges a row (lane clock A at 1,794 edges and B at 770
+   under 0x1E, against 1,537 and 512 for their share). Those edges clock all
+   1,068 registers on the lane clock, and the carry and old-word registers
+   shift with no new operand, in the next term slot, which belongs to an
+   inactive token. This is coarser than the plan's operand level, under which an
+   inactive token's slot clocks no lane register.
+#. dHidden write data. A lane group's sum word drives the data pins of both
+   its dHidden macros directly, so its buffer trees to 512 data pins toggle
+   at every lane edge, in the dWeight phase too, in which nothing is
+   written. The power plan says nothing about data held at a memory's
+   inputs.
+#. Output stage. It forms one dWeight beat a word whatever the mask, so its
+   region, adder and sum-register clocks run every dWeight word (duty
+   33.4%). Group B's sum registers stop only in a tile without an active
+   token in group B, as the plan asks, and group A's sum registers have no
+   such gate.
+#. Dot-product region in the dHidden phase. A pair's weight word is read
+   and loaded into operand A once for both of its tokens, and the region
+   clock runs the pair's 256 cycles, so with one active token in each of
+   four pairs (0x1E) operand A loads as often as at full load and the
+   region is on for the whole phase. The region also wakes for each weight
+   beat taken, one in eight cycles of pass 1, in inactive slots too (duty
+   64.1% at 0x1E against 50% for the tokens), and the clocks of all six
+   weight and hidden macros follow it, a macro none of whose tokens is
+   active included. All of this is as the plan's region level has it.
+#. Ungated logic. The core_clk trunk feeds 297 ungated registers
+   (sequencer position, stream handshakes, the gates' enable registers and
+   the top level) and the 58 clock gates, and takes 1.467 mW at every mask.
+   The plan keeps these on.
+
+So the RTL's gating is coarser than the power plan in the lane group's
+region clock (cause 1) and in the lane clock's last two edges a word
+(cause 2). The ungated logic and the output stage, which the plan itself keeps
+running whatever the mask (causes 4 and 6), take 1.76 mW of the 2.357 mW
+that the limit allows at 0x1E. That leaves 0.60 mW for the lane groups, the
+dot-product array and the dHidden write data, which take 1.82 mW now. A gating change that meets the limit at every
+mask must therefore reach further than the lane groups, for example the
+output stage's work for an empty lane group or the weight reads of a
+half-empty token pair, and it must not lower full-load power by the same
+amount, since the limit is a ratio.
+
+Leakage
+~~~~~~~
 
 Standard-cell leakage with the full-load activity of r10 is 1.274 mW at SS
 (0.63 V, 100 C), 0.169 mW at TT (0.70 V, 25 C) and 0.104 mW at FF (0.77 V,
@@ -771,10 +1121,11 @@ stays open, or is a known limit of the hand-off, is listed below.
 
    * - Item
      - State in r10
-   * - Half load with two active tokens in each lane group
-     - 62.9% of full load at token mask 0x33 against the limit of 60% (see
-       Power), held in ``signoff/pending`` as ``half_load_power``. Of the
-       five masks run, the limit is met at 0x0F and 0xF0.
+   * - Half load
+     - 65.1% of full load at token mask 0x1E, the worst of the 70 masks with
+       four active tokens, against the limit of 60% (see Power), held in
+       ``signoff/pending`` as ``half_load_power``. The limit is met at 0x0F
+       and 0xF0 only.
    * - IR drop at full load
      - Measured (see IR drop), within the block's 1% share by 0.013 points
        on VSS. The SRAM power in it rests on the abstract model.
