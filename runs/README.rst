@@ -459,3 +459,6 @@ Records
 - ``release-1.0.1.rst``: release 1.0.1 on r10's layout, with early timing
   models, half-load power at five token masks (the three with two active
   tokens in each lane group miss the limit) and the IR drop at full load.
+- ``release-1.0.2.rst``: release 1.0.2 on r10's layout, with half-load power
+  at all 70 token masks with four active tokens (68 miss the limit, the
+  worst 65.1% at 0x1E) and the power by unit and by clock gate.
