@@ -214,6 +214,15 @@ runs, 28 s of windows and 345 s of OpenROAD, since the power simulator
 needed no new build. With ``bench-masks`` and all 70 masks, ``make signoff`` on a
 built database now takes about 25 minutes more than at 1.0.1.
 
+CI
+--
+
+``.ci/run``, the README's test command, passed from a fresh clone of
+ed2c874, which holds the release and its record, with an empty HOME and
+build folder, in 577 s (9 min 37 s). ``make bench-masks`` built the RTL
+bench beside the other checks and gave ``bench-masks: 70 of 70 half-load
+runs passed``.
+
 Not run
 -------
 
