@@ -727,8 +727,10 @@ each group, reads each pair's weight words once for both tokens and keeps
 the dot-product region on for the pair's 256 cycles when either token is
 active, so the number of pairs with an active token sets the cost there.
 Which dHidden buffer a token uses (buffer k serves tokens 2k and 2k + 1)
-changes only which macro is accessed. Within a class the masks differ only
-in their data. Every mask, grouped by its split and its dHidden buffers:
+changes only which macro is accessed. Within a class of split and buffers
+the masks still differ in the number of token pairs that they touch, and
+beyond that only in their data. Every mask, grouped by its split and its
+dHidden buffers:
 
 .. list-table::
    :header-rows: 1
@@ -1061,11 +1063,13 @@ duties above confirm each of them.
    operations two cycles apart in each 8-cycle word, so its lane clock runs
    2k + 2 edges a word, two more than its operations fill, whenever k is 1
    to 3. That is 256 edges a row (lane clock A at 1,794 edges and B at 770
-   under 0x1E, against 1,537 and 512 for their share). Those edges clock all
-   1,068 registers on the lane clock, and the carry and old-word registers
-   shift with no new operand, in the next term slot, which belongs to an
-   inactive token. This is coarser than the plan's operand level, under which an
-   inactive token's slot clocks no lane register.
+   under 0x1E, against 1,537 and 512 for their share). Those edges finish
+   the last operation's second half in the adders and capture registers,
+   but they clock all 1,068 registers on the lane clock, and the carry and
+   old-word registers shift with no new operand, in the next term slot,
+   which belongs to an inactive token. This is coarser than the plan's
+   operand level, under which an inactive token's slot clocks no lane
+   register.
 #. dHidden write data. A lane group's sum word drives the data pins of both
    its dHidden macros directly, so its buffer trees to 512 data pins toggle
    at every lane edge, in the dWeight phase too, in which nothing is
@@ -1092,14 +1096,16 @@ duties above confirm each of them.
 
 So the RTL's gating is coarser than the power plan in the lane group's
 region clock (cause 1) and in the lane clock's last two edges a word
-(cause 2). The ungated logic and the output stage, which the plan itself keeps
-running whatever the mask (causes 4 and 6), take 1.76 mW of the 2.357 mW
-that the limit allows at 0x1E. That leaves 0.60 mW for the lane groups, the
-dot-product array and the dHidden write data, which take 1.82 mW now. A gating change that meets the limit at every
-mask must therefore reach further than the lane groups, for example the
-output stage's work for an empty lane group or the weight reads of a
-half-empty token pair, and it must not lower full-load power by the same
-amount, since the limit is a ratio.
+(cause 2). The ungated logic and the output stage, which the plan itself
+keeps running whatever the mask (causes 4 and 6), take 1.76 mW of the
+2.357 mW that the limit allows at 0x1E. That leaves 0.60 mW for the lane
+groups, the dot-product array and the dHidden write data, which take
+1.82 mW now. A gating change that meets the limit at every mask must
+therefore reach further than the lane groups, for example the output
+stage's work for an empty lane group or the weight reads of a half-empty
+token pair, and it must not lower full-load power by the same amount, since
+the limit is a ratio. These shares are arithmetic on this release's table,
+not the result of a changed design.
 
 Leakage
 ~~~~~~~
