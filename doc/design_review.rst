@@ -262,3 +262,131 @@ requirements.
      - low
      - The hold budget is made at FF, with delay cells at the macro inputs.
      - First full pass: hold at FF after the tree
+
+Release 1.1 power plan
+----------------------
+
+Release 1.0.2 drew 65.1% of full load at half load (Integration notes,
+section Power), so release 1.1 changes the gating and the mapping of tokens.
+Two readers with no part in the plan reviewed the release 1.1 power plan
+against the requirements and the release 1.0.2 power figures, in the same way
+as the first plan. Their findings are numbered on from the first review. The
+plan that came out of them is token compaction, given in the Issime-FCE
+specification, sections Token slots, dWeight sums and Power plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - Mask 0x87 at H = 1,024. Pairing the active tokens puts tokens 0 and 7
+       in the first dHidden period, which needs g[7] at about cycle 1,027 of
+       the pass-2 row, but g[7] is ready only at about cycle 1,093. The row
+       grows by about 70 cycles. Masks 0x8B, 0x8D and 0x8E do the same, and
+       so does token 6 at H = 512.
+     - high
+     - Pairs of active tokens are dropped. Compacted tiles keep the slot
+       schedule, and slot p runs in period p.
+     - Every mask class at H = 1,024 and at a small H, with ``row_cycles``
+       equal to full load's and every output bit-exact
+   * - 14
+     - Moving the lane groups' gates toward the root, or putting the carry
+       and sum registers on two gates, takes common clock path away from
+       the dHidden read-modify-write path, which has 1.65 ps of setup slack
+       on r10. At 5% early and 5% late derate, 16.5 ps of lost common path
+       takes all of it.
+     - high
+     - The region, lane and dHidden macro gates stay on one branch. A gate
+       moves toward the root only where no path at the margin shares its
+       tree, and gating the lanes stage by stage is dropped.
+     - Setup of that path met on r11, with its common-path credit beside
+       r10's
+   * - 15
+     - Holding the dHidden data pins in the dWeight phase needs a register
+       in series, which makes the read-to-write distance even so that at 8
+       lanes a write meets the next word's read, or in parallel, which loads
+       the critical net. The toggling grows with the active tokens and is
+       worth at most 0.14 mW, so holding it would raise the ratio at 0x0F and
+       0xF0.
+     - medium
+     - Dropped. The dHidden path is unchanged.
+     - Nothing to run
+   * - 16
+     - Mask 0x1E. The dHidden period left over keeps the dot-product region
+       off, and that gate also clocks the six weight and hidden macros. About
+       10 weight beats of the next row arrive in that time and are lost, or
+       ``weight_tready`` is held low and the stall lengthens the row.
+     - high
+     - The weight and hidden buffers' write clocks wake for every beat on an
+       enable of their own, in every phase.
+     - The unchanged testbench at every mask, with weight beats arriving
+       while the dot-product region is off, bit-exact. An assertion in the
+       buffer wrapper that every write has its macro clock enabled, so every
+       beat taken is written.
+   * - 17
+     - The go or no-go estimate on a placed netlist has no clock tree. The
+       tree draws 4.518 of 15.357 mW at 0x1E and 6.274 of 23.573 mW at full
+       load, so r10 without it reads 62.7% where 65.1% was measured.
+     - high
+     - The plan is judged after clock-tree synthesis, beside r10's RTL taken
+       to the same stage and corrected by r10's offset to its final figure.
+     - Pre-route estimate at all 70 masks beside r10, kept in the run
+       record
+   * - 18
+     - The changes of the first version of the plan add up to about 60.3%
+       at 0x1E (within 0.3 points either way) and to more than 60% at 0x2E.
+       Removing the 1,341 input hold buffers saves under 0.1 mW.
+     - high
+     - Token compaction. The hold buffers are left as an area item.
+     - Power check at all 70 masks on r11, and the hold-buffer count on r11
+   * - 19
+     - Mask 0x1E compacted. The output stage still forms two sums a word, at
+       1.140 mW against 0.807 mW at 0xF0, so masks with tokens in both token
+       groups sit near 13.785 + 0.333 = 14.118 mW, 59.9% of full load. That
+       is 0.026 mW under the limit and above a 59.5% gate.
+     - high
+     - Split masks are scored as 0xF0 plus the second sum. The
+       implementation must find at least 0.1 mW that falls at half load
+       alone, or about 0.25 mW that falls at both loads.
+     - Pre-route estimate at all 70 masks after clock-tree synthesis beside
+       r10, then the power check at all 70 masks on r11
+   * - 20
+     - Removing the 1,341 input hold buffers. About 5.2 delay cells a bit
+       cannot be replaced by a shift inside the 50 ps port window
+       without a hold report at FF that shows it.
+     - medium
+     - Dropped from release 1.1 and kept as an area item.
+     - Hold-buffer count recorded on r11
+   * - 21
+     - Core reset while a gate is off. An enable register moved behind its
+       own gate sees no edge, so the gate stays off and its registers keep
+       stale valid bits and sums after the reset.
+     - medium
+     - Clock-gate enable registers, reset synchronizers and stream handshake
+       registers stay on the ungated clock.
+     - Four-state reset simulation, and ``core_reset`` with a compacted mask
+       while the outputs are backed up and the gates are off, bit-exact
+       after the reset
+
+A second reading of the compaction plan found no fault in the following:
+
+- the dWeight bits at masks 0x1E, 0x0F, 0xF0, 0xE1, 0x01, 0x10 and 0x80, and
+  with 5 to 8 active tokens
+- the output stage holding the first sum until the second is taken
+- single-port access in the dHidden pairs, the drain and the dWeight reads
+- back-to-back tiles, since a start is ignored while the block is busy
+
+It did not reach the slot map of the targets, the one-hot row, scan shift or
+the other limit cases. The review of the specification covers them.
+
+Review of the release 1.1 specification
+---------------------------------------
+
+The specification as changed for release 1.1 goes to one more reader with
+no part in the plan. The review covers the cases that the second reading did
+not reach, and its findings will be added here, numbered on from row 21.

@@ -22,24 +22,106 @@ Tile sequence
 #. The hidden stream delivers the tile. Two beats of targets (four 32-bit
    vocabulary indices each) come first, then 8 x W beats of BF16 hidden
    values, token-major, where W = H/8 is the number of 128-bit words in one
-   hidden vector of size H.
+   hidden vector of size H. Between the targets and the hidden values the
+   block forms the tile's slot map (see Token slots).
 #. Pass 1. The weight stream delivers the V weight rows, W beats each. For
    each row we compute 8 logits and update each token's running maximum and
    sum of exponentials. After the last row we form log-sum-exp, the target
-   logit and the loss, and send one loss word per token.
+   logit and the loss, and send one loss word per token, in token order.
 #. Pass 2. The weight stream delivers the same V rows again. For each row we
    recompute the 8 logits, form the 8 BF16 gradients, update dHidden by
    read-modify-write, and send one FP32 dWeight row (W beats of 256 bits).
-#. After the last row the 8 dHidden rows are sent on the gradient stream. The
-   next tile needs no clear, because its first pass-2 row writes dHidden
-   instead of adding to it.
+#. After the last row the 8 dHidden rows are sent on the gradient stream, in
+   token order. The next tile needs no clear, because its first pass-2 row
+   writes dHidden instead of adding to it.
 
-A token is inactive when its mask bit is 0 or its target equals the ignore
-index (compared as unsigned 32-bit values, the ignore test first). It reports a loss word of zero and contributes no gradient. Inactive
-tokens keep their cycles, so the schedule does not depend on the mask, and
-their slots are clock-gated instead. A gated slot writes nothing, so the drain
-sends zero beats for an inactive token without reading its buffer, and every
-accumulation starts by loading its first active term rather than adding to a
+Token slots
+-----------
+
+A token is active when its mask bit is 1 and its target differs from the
+ignore index (compared as unsigned 32-bit values, the ignore test first). An
+inactive token reports a loss word of zero and contributes no gradient.
+
+The datapath works on eight slots rather than on tokens. Slot p has its own
+logit period, its own place in a hidden buffer and a dHidden buffer, and its
+term in one of the two lane groups. Lane group A serves slots 0 to 3 and lane
+group B slots 4 to 7. At the start of each tile the hidden input maps the
+active tokens to slots:
+
+- With five or more active tokens, token t takes slot t, as in release 1.0.
+- With at most four active tokens (a compacted tile), the k active tokens take
+  slots 4 to 3 + k in token order, and slots 0 to 3 stay empty.
+
+Lane group B takes the compacted tile because its four-token mask measured
+lower on r10 (see Half load). Some examples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Token mask
+     - Active tokens
+     - Slots 0 to 3
+     - Slots 4 to 7
+   * - 0xFF
+     - 0 to 7
+     - 0, 1, 2, 3
+     - 4, 5, 6, 7
+   * - 0xFE
+     - 1 to 7
+     - empty, 1, 2, 3
+     - 4, 5, 6, 7
+   * - 0xF0
+     - 4 to 7
+     - empty
+     - 4, 5, 6, 7
+   * - 0x0F
+     - 0 to 3
+     - empty
+     - 0, 1, 2, 3
+   * - 0x1E
+     - 1 to 4
+     - empty
+     - 1, 2, 3, 4
+   * - 0x87
+     - 0, 1, 2, 7
+     - empty
+     - 0, 1, 2, 7
+   * - 0x10
+     - 4
+     - empty
+     - 4, empty, empty, empty
+
+Targets count as well as the mask. With mask 0xFF and the targets of tokens
+0, 2, 5 and 6 equal to the ignore index, tokens 1, 3, 4 and 7 take slots 4 to
+7.
+
+The ignore test needs the targets, so the map is formed once both target
+beats are in. The active flags are compared on a target beat as its targets
+are loaded, and the map stands one cycle after the second target beat's
+register. A hidden word reaches its buffer one cycle later than in release
+1.0, through a second register after the beat register, so even a first word
+that follows the second target beat at once is written by the map.
+``hidden_tready`` stays high through the load as before. The map stays fixed
+until the tile's drain has ended, and the next tile forms its own.
+
+The hidden input writes word g of token t into the place of the token's slot
+s, which is hidden buffer s/2 (rounded down) at address 128 (s mod 2) + g. An
+inactive token's beats are taken as usual, with ``hidden_tlast`` checked as
+before, and are not written.
+
+Behind the hidden input the sequencer, the statistics and gradient units, the
+dot-product array and the lane groups work by slot, with the schedule of
+release 1.0. The target compared at each slot is the target of the slot's
+token. Only the loss words, the dHidden rows and the dWeight order are
+defined by token (see Token order at the outputs and dWeight sums). For the
+dWeight order we call tokens 0 to 3 token group A and tokens 4 to 7 token
+group B. Outside a compacted tile each token group sits in the lane group of
+the same name.
+
+Empty slots keep their cycles, so the schedule does not depend on the mask,
+and they are clock-gated instead. An empty slot writes nothing, so the drain
+sends zero beats for an inactive token without reading a buffer, and every
+accumulation starts from its first active term rather than adding to a
 register.
 
 Arithmetic
@@ -115,10 +197,11 @@ dHidden
    order and starting from the first row's product.
 
 dWeight
-   Each lane group sums the products g[t] x h[t][i] of its active tokens in
-   token order, loading the first. Group A takes tokens 0 to 3 and group B
-   tokens 4 to 7. A group with no active token gives +0. The row value is
-   group A's sum plus group B's.
+   The products g[t] x h[t][i] of the active tokens of token group A
+   (tokens 0 to 3) are summed in token order, starting from the first, and
+   those of token group B (tokens 4 to 7) likewise. A token group with no
+   active token gives +0. The row value is group A's sum plus group B's.
+   This order holds whatever the slot map.
 
 Exponential
 ~~~~~~~~~~~
@@ -128,10 +211,10 @@ shifts of negative numbers are arithmetic, so they round toward minus
 infinity.
 
 #. A NaN gives NaN. A zero exponent field gives 1.0 (0x3F800000).
-#. If the biased exponent is 134 or more (|x| >= 128), a negative x gives +0
+#. If the biased exponent is 134 or more (\|x| >= 128), a negative x gives +0
    and a positive x gives +infinity.
-#. X is |x| x 2^16 truncated to an integer, negated when x is negative, so
-   |X| < 2^23.
+#. X is \|x| x 2^16 truncated to an integer, negated when x is negative, so
+   \|X| < 2^23.
 #. Y = (X x 12102203) >> 23. The constant is log2(e) x 2^23 rounded.
 #. n = Y >> 16 and f = Y mod 2^16 (0 <= f < 2^16).
 #. i = f >> 10 and u = f mod 2^10.
@@ -185,7 +268,8 @@ has one phase and a row of pass 2 has three:
      - Cycles
    * - Logits
      - 1
-     - 8 token slots, one weight and one hidden word a cycle
+     - 8 logit periods, one per slot, one weight and one hidden word a
+       cycle
      - 8 L
    * - Recompute
      - 2
@@ -193,20 +277,29 @@ has one phase and a row of pass 2 has three:
      - 8 L
    * - dHidden
      - 2
-     - 4 token pairs, each for W words, 16/LANES cycles a word
+     - 4 pair periods, each for W words, 16/LANES cycles a word
      - 64 W / LANES
    * - dWeight
      - 2
-     - W words, 4 tokens a group, 64/LANES cycles a word
+     - W words, 4 slots a lane group, 64/LANES cycles a word
      - 64 W / LANES
 
-The token slot is L = max(W, 64) cycles. In a slot the sequencer reads the
-token's W words in W cycles and then waits. The floor of 64 gives the
-iterative statistics and gradient units time to finish a token before the next
-one arrives. So the row time, summed over both passes, is
+The logit period is L = max(W, 64) cycles, and slot p has period p. In its
+period the sequencer reads the slot's W words in W cycles and then waits. The
+floor of 64 gives the iterative statistics and gradient units time to finish
+a slot before the next one arrives. In the dHidden phase, pair period p
+serves slots p and p + 4, so slot p has its dHidden period in pair period
+p mod 4, and a slot's gradient is ready when its dHidden period starts. The
+periods belong to slots, not tokens, so the row time does not depend on the
+mask or the slot map. Summed over both passes it is
 16 L + 128 W / LANES cycles. At H = 1,024 (W = 128, L = 128) this is 4,096
 cycles with 8 lanes and 6,144 with 4. Below H = 512 the dHidden phase can
-also wait a few cycles for a token's gradient.
+also wait a few cycles for a slot's gradient.
+
+Note that pairing active tokens instead of slots would break this. With mask
+0x87 at H = 1,024, tokens 0 and 7 in the first dHidden period would need
+token 7's gradient at about cycle 1,027 of the pass-2 row, while it is ready
+at about cycle 1,093.
 
 Pass 1 is followed by a finishing step of a few hundred cycles that forms the
 8 losses. The tile ends with the dHidden drain of 8 W beats. Weight stalls are
@@ -237,7 +330,7 @@ Units
    * - Sequencer
      - ``fce_seq``
      - core
-     - Tile, pass, row, phase, token and word counters, addresses, issue
+     - Tile, pass, row, phase, slot and word counters, addresses, issue
        control
    * - Weight input
      - ``fce_weight_in``
@@ -246,7 +339,8 @@ Units
    * - Hidden input
      - ``fce_hidden_in``
      - core
-     - Target registers, hidden stream into the hidden buffers
+     - Target registers, active flags and slot map, hidden stream into the
+       hidden buffers
    * - Dot-product array
      - ``fce_dot``
      - core
@@ -301,7 +395,7 @@ The sequencer stops issuing in three cases:
 - The gradient queue has no free entry for the beat that the next dWeight or
   drain operation will produce. Each issued beat takes a credit, and a credit
   returns when its beat leaves on the stream, so the queue never overflows.
-- In the dHidden phase, the gradient of the next token pair is not ready yet.
+- In the dHidden phase, the gradient of the next slot pair is not ready yet.
   At H of 512 and above this never happens. The wait ends only in a cycle
   that keeps the dHidden reads on their slot of 16/LANES cycles, because a
   read issued one cycle off would meet a write of the previous pair on the
@@ -323,22 +417,61 @@ the same cycle, and the wrapper asserts this.
 dHidden read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the dHidden phase both lane groups work on the same weight word, group A
-on token t of pair t (0 to 3) and group B on token t + 4. A group multiplies
-the token's gradient by the word's 8 weights and adds them to the 8 FP32
-values of the token's dHidden word, LANES/2 values a cycle, so a word takes
-16/LANES cycles. Each dHidden buffer word is read once and written once in
-that time. The distance from read to write is odd, so the single-port macro
-never gets a read and a write in one cycle. At the first row of pass 2 the
-products are written without a read.
+In the dHidden phase both lane groups work on the same weight word, lane
+group A on slot p of pair period p (0 to 3) and lane group B on slot p + 4. A
+lane group multiplies the slot's gradient by the word's 8 weights and adds
+them to the 8 FP32 values of the slot's dHidden word, LANES/2 values a cycle,
+so a word takes 16/LANES cycles. In a compacted tile only lane group B has
+work. Each dHidden buffer word is read once and written once in that time.
+The distance from read to write is odd, so the single-port macro never gets a
+read and a write in one cycle. At the first row of pass 2 the products are
+written without a read.
 
 dWeight sums
 ~~~~~~~~~~~~
 
-In the dWeight phase each group reads its tokens' hidden words from its own
-two hidden buffers and sums g[t] x h[t][i] over its active tokens, for LANES/2
-indices a cycle. The output stage adds the two groups' sums and queues one
-256-bit beat per word.
+In the dWeight phase each lane group reads its slots' hidden words from its
+own two hidden buffers and sums g x h over its active slots, for LANES/2
+indices a cycle. A lane group with k active slots issues them in term slots
+4 - k to 3 of each word, in slot order, so its sums complete at the same time
+in every word. Outside a compacted tile slot order is token order, and each
+lane group forms the sum of its token group. The output stage adds group A's
+sum and group B's and queues one 256-bit beat per word.
+
+In a compacted tile lane group B holds the tokens of both token groups, and it
+forms both sums in one pass over its term slots. The first slot that holds a
+token of group B starts a new sum from -0, as the first term of a word does,
+instead of adding to the running sum, and the slot before it is marked as the
+last term of the first sum. The first sum, that of group A's tokens, is
+therefore complete 2 kB edges before the word's final sum at 8 lanes
+(16 kB / LANES in general), where kB is the number of group B's tokens (1 to
+3). The output stage captures it then into a first-sum register and moves it
+into its group A sum registers at the usual take, and it takes the second sum
+as group B's. From there the output adder works as in any other tile.
+
+For example, with mask 0x1E tokens 1, 2, 3 and 4 sit in slots 4 to 7 and use
+term slots 0 to 3. Slot 7 holds token 4 and starts the second sum, and slot 6
+closes the first, which is (g[1] x h[1] + g[2] x h[2]) + g[3] x h[3]. The
+first sum is complete 2 edges before the second at 8 lanes.
+
+Two kinds of compacted tile have one sum only. With no token of group B (0x0F
+for example) the single sum is taken as group B's, and group A's part is +0.
+The adder then forms (+0) + A, which has the bits of A + (+0) because the
+adder is commutative (the NaN is canonical and the zero sign rule is
+symmetric). With no token of group A (0xF0 for example) the tile is exactly
+a release 1.0 tile with lane group A empty. Every tile therefore gives the
+bits of the two-group sum, and the testbench and its expected results are
+unchanged.
+
+Token order at the outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Loss words and dHidden rows leave in token order, whatever the slot map. The
+statistics unit's finishing step walks tokens 0 to 7 and reads the state of
+each token's slot. An inactive token's loss word is zero. The drain walks
+tokens 0 to 7 in the same way. An active token's rows come from its slot's
+dHidden buffer through the lane group of that slot, and an inactive token's
+rows are zero beats sent without a read.
 
 Pipeline figures
 ~~~~~~~~~~~~~~~~
@@ -347,13 +480,14 @@ These follow from the RTL and are what the testbench and the schedule rely
 on. Counted in clock edges from the edge at which the sequencer issues an
 operation:
 
-- A logit reaches the statistics or gradient unit 18 edges after its token's
+- A logit reaches the statistics or gradient unit 18 edges after its slot's
   last word is issued (read, operand register, 2 multiplier stages, 3 adder
   levels of 2 stages each, the partial-sum ring and the final sum).
-- The statistics unit takes up to 53 cycles for a token and the gradient unit
-  sets a token's gradient 52 cycles after its logit, both inside the 64-cycle
-  slot floor. The finishing step after pass 1 takes about 600 cycles for 8
-  tokens, and pass 2 starts once the 8 loss words are in the loss queue.
+- The statistics unit takes up to 53 cycles for a slot and the gradient unit
+  sets a slot's gradient 52 cycles after its logit, both inside the 64-cycle
+  floor of the logit period. The finishing step after pass 1 takes about
+  600 cycles for 8 tokens, and pass 2 starts once the 8 loss words are in
+  the loss queue.
 - Pass 1 starts only after the whole hidden tile is in, while weight rows 0
   and 1 may already arrive.
 - The gradient queue holds 4 beats, and the sequencer holds one credit per
@@ -382,12 +516,12 @@ Memories
    * - ``u_hidden_buf0`` to ``u_hidden_buf3``
      - fakeram_256x128
      - 16.72 x 84
-     - Buffer k holds token 2k at addresses 0 to W-1 and token 2k+1 at 128 to
+     - Buffer k holds slot 2k at addresses 0 to W-1 and slot 2k+1 at 128 to
        127+W
    * - ``u_dhidden_buf0`` to ``u_dhidden_buf3``
      - fakeram7_256x256
      - 33.25 x 84
-     - Buffer k holds dHidden of tokens 2k and 2k+1, laid out as the hidden
+     - Buffer k holds dHidden of slots 2k and 2k+1, laid out as the hidden
        buffers, 8 FP32 a word
 
 Element j of a word lies in bits 16j+15 to 16j (BF16) or 32j+31 to 32j (FP32).
@@ -523,34 +657,53 @@ Power plan
 Clock gating has three levels.
 
 #. Region. Each region gate is on only while its region has work. The
-   dot-product region, which also clocks the weight and hidden buffers, runs
-   while the sequencer issues a read or an operation there, while a stream
-   beat is taken for one of its buffers, and until the last tag has left its
-   pipeline. A lane group with its dHidden buffers and the output stage run
-   while they have operations in flight. Stream handshakes, the sequencer's
-   position and the crossings stay on.
+   dot-product region runs while the sequencer issues a read or an operation
+   there and until the last tag has left its pipeline. The weight and hidden
+   buffers' clocks wake with it for reads, and for each stream beat written
+   they wake on an enable of their own, in every phase, without waking the
+   dot-product registers. A lane group's region, lane and dHidden macro
+   clocks are enabled by the activity of its own slots. A lane group runs
+   while it has operations in flight, and a lane group without an active
+   slot gets no clock for the whole tile. The output stage runs while it has
+   operations in flight. Stream handshakes, the sequencer's position and the
+   crossings stay on.
 #. Phase. Multipliers, tree, statistics, gradient and the output adder are
    enabled only in the phases and cycles that use them. Within the rows, the
    statistics and gradient units run only from the arrival of a logit until
    its result is stored. The configuration copy in the crossing is clocked
-   only at its capture edge. The sequencer's tile constants and token order
-   are clocked only while the hidden vectors load, and its slot target and
-   row registers only at the first two steps of each logit slot.
-#. Operand. An inactive token's slot reads no memory, clocks no operand,
-   multiplier or lane register, and wakes neither the statistics nor the
-   gradient unit. A zero BF16 operand (exponent field zero) holds that
-   multiplier's operand register and forces a zero product. In a tile with no
-   active token in lane group B, the output stage leaves group B's sum
+   only at its capture edge. The slot map and the sequencer's tile constants
+   and term order are clocked only while the tile loads, and the sequencer's
+   slot target and row registers only at the first two steps of each logit
+   period.
+#. Operand. An empty slot reads no memory, clocks no operand, multiplier or
+   lane register, and wakes neither the statistics nor the gradient unit. A
+   hidden or dHidden buffer without an active slot gets no clock and no
+   access. In a compacted tile this leaves lane group A, its two dHidden
+   buffers, hidden buffers 0 and 1, and the half of the multipliers that
+   serves slots 0 to 3 idle for the whole tile. A zero BF16 operand (exponent
+   field zero) holds that multiplier's operand register and forces a zero
+   product. When lane group B has no active slot, which happens only in a
+   tile without active tokens, the output stage leaves group B's sum
    registers unclocked and its adder takes +0 in their place.
 
 Enables are computed one cycle early and registered beside their gate,
 because the clock tree puts each gate ahead of the registers that launch its
-enable. The enable registers run on the ungated clock of their region, so a
-reset reaches them at once and turns every gate on. The configuration copy is
-the exception. Its capture condition depends on the request's next level,
-which is still inside the synchronizer, so its gate takes the condition from
-the handshake registers through a single AND. The copy has no reset, and its
-gate stays off during a reset.
+enable. The enable registers, the reset synchronizers and the stream
+handshake registers run on the ungated clock of their domain, so a reset
+reaches every enable at once and turns every gate on. An enable register
+placed behind its own gate would see no edge while the gate is off, and a
+reset would then leave the gate off with stale valid bits and sums behind
+it. The configuration copy is the exception. Its capture condition depends
+on the request's next level, which is still inside the synchronizer, so its
+gate takes the condition from the handshake registers through a single AND.
+The copy has no reset, and its gate stays off during a reset.
+
+The region, lane and dHidden macro gates of a lane group stay on one clock
+branch, as in release 1.0. The dHidden read-modify-write path closed with
+1.65 ps of setup slack on r10, and with the 5% early and 5% late derates every
+16.5 ps of clock path that stops being common to launch and capture costs
+1.65 ps. So we move a gate toward the root only where no path at the margin
+shares its tree, and we do not gate the lanes stage by stage.
 
 The zero test sits on the memory-to-operand-register path, which then
 holds only the read, the wire and a short exponent test. The multiplier
@@ -570,4 +723,99 @@ the macro inputs is therefore made at FF, with delay cells planned there.
 Idle power (clock running, no tile queued) must be at most 15% of full load,
 and a tile with 4 of 8 tokens masked at most 60%. Both are standard-cell power
 at the typical corner from testbench activity on the final netlist, over the
-same steady-state window of rows.
+same steady-state window of rows. Half load is judged at the worst of the 70
+token masks with four active tokens.
+
+Half load
+~~~~~~~~~
+
+Release 1.0.2 met the half-load limit at two masks only, 0x0F (59.9%) and
+0xF0 (58.5%), the two that leave a lane group without an active token. The
+worst mask, 0x1E, drew 15.357 mW against 23.573 mW at full load (65.1%), at
+TT on r10's final netlist with SPEF. Release 1.1 compacts every tile with at
+most four active tokens into lane group B (see Token slots), so that every
+four-token mask runs as a 4-0 mask does. Full load keeps slot equal to token.
+
+The table takes the causes that the Integration notes find at 0x1E (section
+Where half-load power goes, with the power over the token share) and gives
+what each change of release 1.1 is expected to do to them. The figures are
+arithmetic on r10's power table by unit, 0x1E against 0xF0, and not
+measurements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cause at 0x1E in release 1.0.2 (over token share)
+     - Expected at 0x1E
+   * - Slot map, and gating by slot
+     - Lane groups' region and lane clocks with their registers, 1.095 mW. A
+       lane group's region clock runs (4 - k) x 256 idle cycles a pass-2
+       row, and its lane clock runs 2k + 2 edges a dWeight word, 256 extra
+       edges a row, for k of 1 to 3 active tokens.
+     - Lane group B has four active slots, so neither applies, and lane
+       group A gets no clock. The lane groups fall from 2.536 + 1.109 =
+       3.645 mW to 0.048 + 3.045 = 3.093 mW (0.552 mW), and the clock tree
+       from 4.518 to 4.237 mW (0.281 mW).
+   * - Gating by slot of lane group A's dHidden buffers
+     - dHidden write data toggling in the dWeight phase, 0.231 mW
+     - Only lane group B's sum word drives dHidden data pins. The dHidden
+       buffers' data and address logic falls from 0.705 to 0.256 mW
+       (0.449 mW).
+   * - dWeight restart and the output stage's two sums
+     - Output stage, one beat a word whatever the mask, 0.700 mW
+     - No saving at masks with tokens in both token groups. The output stage
+       stays at 1.140 mW, 0.333 mW above 0xF0's 0.807 mW. At 0x0F the
+       single sum makes it run as at 0xF0.
+   * - Hidden input by slot, loss words and dHidden rows in token order
+     - None, these keep the ports as they were
+     - Nothing measurable. The last hidden word is written one cycle later.
+   * - Slot schedule kept
+     - Dot-product array and region per token pair, 0.495 mW
+     - No saving. Four compacted slots still fill the four pair periods, and
+       the array goes from 4.550 to 0xF0's 4.595 mW (0.045 mW more).
+   * - Enable, reset and handshake registers on the ungated clock
+     - Ungated trunk registers, 1.060 mW
+     - Unchanged
+   * - None
+     - Statistics, gradient and the rest, 0.040 mW
+     - Unchanged
+
+At 0x1E this gives 15.357 - 0.552 - 0.281 - 0.449 + 0.045 = 14.120 mW, the
+other units differing by a few microwatts. In general every four-token mask
+is expected to draw 0xF0's 13.785 mW, plus about 0.333 mW for the second sum
+where the tokens fall in both token groups, so about 14.118 mW or 59.9% of
+full load. The limit is 0.6 x 23.573 = 14.144 mW, so that leaves only
+0.026 mW.
+
+Margin
+~~~~~~
+
+Because the limit is a ratio, we score a change by its fall at half load
+less 0.6 times its fall at full load. The margin items must score at least
+0.1 mW, for example 0.1 mW that falls at half load alone or about 0.25 mW
+that falls at both loads. That brings the masks with tokens in both token
+groups to about 59.5% of full load. The items are these:
+
+- The weight and hidden buffers' write clocks wake for each beat on an
+  enable of their own, in every phase, without waking the dot-product
+  registers. In release 1.0.2 the dot-product region woke for every weight
+  beat, one in eight cycles of pass 1, in empty slots too (duty 64.1% at
+  0x1E against 50% for the tokens).
+- A macro without an active slot gets no clock. In release 1.0.2 all six
+  weight and hidden macro clocks followed the dot-product region.
+- Clock-gate enable registers, reset synchronizers and stream handshake
+  registers stay on the ungated clock, so that a reset reaches every enable
+  at once. This item saves nothing, but it rules out saving trunk power by
+  moving those registers behind their own gates.
+
+The implementation may take only part of these items. **What they save is
+not measured yet, and will be stated here from the measurements below.**
+
+The figures that decide are measured later. Because the clock tree draws
+4.518 of the 15.357 mW at 0x1E and 6.274 of the 23.573 mW at full load, a
+placed netlist without a tree would read r10 at 62.7% instead of 65.1%. We
+therefore first take a pre-route estimate after clock-tree synthesis at all
+70 masks, beside r10's RTL taken to the same stage and corrected by r10's
+offset to its final figure. The power check at all 70 masks on the new
+layout, r11, then gives the release figure.

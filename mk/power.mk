@@ -252,3 +252,30 @@ power-table-fault:
 	  rm -rf $(POWER_DIR)/table_fault/$$fault; \
 	done
 	@echo "power-table-fault: every broken input failed the table, as it must"
+
+# Pre-route estimate: check-power on the database of a stage after clock-tree
+# synthesis, with parasitics estimated from placement. The release plan judges
+# an RTL change by it, beside the released RTL taken to the same stage by the
+# same scripts, before routing. The figures are estimates, never sign-off
+# figures, and the check's verdict on them is kept in the report as printed.
+# The stage is not built here: make it first in the same BUILD_DIR.
+ESTIMATE_STAGE ?= cts_repair
+ESTIMATE_DIR ?= $(BUILD_DIR)/power_$(ESTIMATE_STAGE)
+
+.PHONY: power-estimate
+power-estimate:
+	@test -r $(BUILD_DIR)/$(ESTIMATE_STAGE).odb \
+	  || { echo "power-estimate: $(BUILD_DIR)/$(ESTIMATE_STAGE).odb is missing (make $(ESTIMATE_STAGE) first)"; exit 1; }
+	@mkdir -p $(ESTIMATE_DIR)
+	@ESTIMATE_ODB=$(BUILD_DIR)/$(ESTIMATE_STAGE).odb ESTIMATE_NETLIST=$(ESTIMATE_DIR)/$(ESTIMATE_STAGE).v.tmp \
+	  $(OPENROAD) -no_splash -no_init -exit scripts/power/stage_netlist.tcl > $(ESTIMATE_DIR)/netlist.log 2>&1 \
+	  || { tail -n 20 $(ESTIMATE_DIR)/netlist.log; exit 1; }
+	@if cmp -s $(ESTIMATE_DIR)/$(ESTIMATE_STAGE).v.tmp $(ESTIMATE_DIR)/$(ESTIMATE_STAGE).v; then \
+	  rm $(ESTIMATE_DIR)/$(ESTIMATE_STAGE).v.tmp; \
+	else mv $(ESTIMATE_DIR)/$(ESTIMATE_STAGE).v.tmp $(ESTIMATE_DIR)/$(ESTIMATE_STAGE).v; fi
+	@status=0; $(MAKE) --no-print-directory check-power NETLIST=$(ESTIMATE_DIR)/$(ESTIMATE_STAGE).v \
+	  ODB=$(BUILD_DIR)/$(ESTIMATE_STAGE).odb SPEF= POWER_ESTIMATE=1 POWER_DIR=$(ESTIMATE_DIR) \
+	  > $(ESTIMATE_DIR)/check.txt 2>&1 || status=$$?; \
+	grep -q '^Parasitics: ESTIMATES' $(ESTIMATE_DIR)/check.txt \
+	  || { tail -n 30 $(ESTIMATE_DIR)/check.txt; echo "power-estimate: check-power gave no report (exit $$status)"; exit 1; }; \
+	echo "power-estimate: check-power on $(ESTIMATE_STAGE) exited $$status; report in $(ESTIMATE_DIR)/check.txt"

@@ -16,6 +16,8 @@ module fce_grad_out
   input  logic         scan_en,
   input  logic         aborting,
   input  logic         group_b_active,
+  input  logic         split,
+  input  logic [1:0]   split_terms,
 
   input  op_t          op,
   input  logic [255:0] sum_word_a,
@@ -120,11 +122,49 @@ module fce_grad_out
     .gated_clk   (group_b_clk)
   );
 
+  // First sum of a split compacted tile
+  // Lane group B forms group A's tokens' sum first and hands it over
+  // 2 x split_terms edges before its own, while the last word's sums still
+  // shift out here. It waits in a register of its own for the usual take.
+  localparam int FIRST_LATEST = TAKE_B_STAGE - 2;
+
+  logic         first_enable;
+  logic         first_clk;
+  logic [255:0] first_sum;
+  logic         first_soon;
+
+  always_comb begin
+    case (split_terms)
+      2'd1: first_soon = word_marker[FIRST_LATEST - 1];
+      2'd2: first_soon = word_marker[FIRST_LATEST - 3];
+      default: first_soon = word_marker[FIRST_LATEST - 5];
+    endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    first_enable <= (split && first_soon) || reset;
+  end
+
+  fce_clock_gate u_first_gate (
+    .clk         (core_clk),
+    .enable      (first_enable),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_sum <= sum_word_b;
+  end
+
   always_ff @(posedge add_clk) begin
     group_a[0] <= group_a[1];
     if (word_marker[TAKE_A_STAGE]) begin
       for (int element = 0; element < 8; element++) begin
-        group_a[element + 1] <= sum_valid_a ? sum_word_a[32 * element +: 32] : 32'd0;
+        if (split) begin
+          group_a[element + 1] <= first_sum[32 * element +: 32];
+        end else begin
+          group_a[element + 1] <= sum_valid_a ? sum_word_a[32 * element +: 32] : 32'd0;
+        end
       end
     end else begin
       for (int element = 1; element < 8; element++) begin

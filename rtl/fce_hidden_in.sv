@@ -18,10 +18,14 @@ module fce_hidden_in (
   input  logic         hidden_tlast,
 
   output logic [3:0]   write,
+  output logic [3:0]   write_soon,
   output logic [7:0]   write_addr,
   output logic [127:0] write_data,
   output logic [31:0]  target [8],
   output logic [7:0]   active,
+  output logic [7:0]   slot_active,
+  output logic [2:0]   token_slot [8],
+  output logic         compact,
   output logic         hidden_done,
   output logic         frame_error,
   output logic         busy
@@ -101,11 +105,14 @@ module fce_hidden_in (
   end
 
   // Write path
+  // A word is written a cycle after the beat register, because its slot
+  // needs every target and the first word can follow the second target beat
+  // at once. The gate stays on for the edge after the final beat.
   logic data_enable;
   logic data_clk;
 
   always_ff @(posedge core_clk) begin
-    data_enable <= tile_start || (running && !tile_abort && !(taken && final_beat)) || reset;
+    data_enable <= tile_start || (running && !tile_abort) || reset;
   end
 
   fce_clock_gate u_data_gate (
@@ -115,24 +122,42 @@ module fce_hidden_in (
     .gated_clk   (data_clk)
   );
 
+  logic [127:0] beat_data;
+  logic [2:0]   beat_token;
+  logic [6:0]   beat_word;
+  logic         beat_write;
+  logic [2:0]   slot;
+
+  assign slot = token_slot[beat_token];
+
   always_ff @(posedge data_clk) begin
-    write_data <= hidden_tdata;
-    write_addr <= {token[0], word};
+    beat_data <= hidden_tdata;
+    beat_token <= token;
+    beat_word <= word;
+    write_data <= beat_data;
+    write_addr <= {slot[0], beat_word};
   end
 
+  // An inactive token's words are taken and dropped.
   always_ff @(posedge core_clk) begin
     if (reset) begin
+      beat_write <= 1'b0;
       write <= 4'b0000;
     end else begin
-      for (int buffer = 0; buffer < 4; buffer++) begin
-        write[buffer] <= taken && !target_phase && token[2:1] == 2'(buffer);
-      end
+      beat_write <= taken && !target_phase;
+      write <= write_soon;
     end
   end
 
-  assign busy = write != 4'b0000;
+  always_comb begin
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      write_soon[buffer] = beat_write && active[beat_token] && slot[2:1] == 2'(buffer);
+    end
+  end
 
-  // Targets, loaded from the data register the cycle after their beat
+  assign busy = beat_write || write != 4'b0000;
+
+  // Targets, loaded from the beat register the cycle after their beat
   logic target_enable;
   logic target_high;
   logic target_clk;
@@ -152,16 +177,59 @@ module fce_hidden_in (
   always_ff @(posedge target_clk) begin
     for (int index = 0; index < 4; index++) begin
       if (target_high) begin
-        target[index + 4] <= write_data[32 * index +: 32];
+        target[index + 4] <= beat_data[32 * index +: 32];
       end else begin
-        target[index] <= write_data[32 * index +: 32];
+        target[index] <= beat_data[32 * index +: 32];
+      end
+    end
+  end
+
+  // The active flags are formed from a target as it is loaded, so that the
+  // slot map stands one cycle after the second target beat's register.
+  logic [31:0] incoming [8];
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      if (target_enable && target_high == (index >= 4)) begin
+        incoming[index] = beat_data[32 * (index % 4) +: 32];
+      end else begin
+        incoming[index] = target[index];
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
     for (int index = 0; index < 8; index++) begin
-      active[index] <= cfg_token_mask[index] && target[index] != cfg_ignore_index;
+      active[index] <= cfg_token_mask[index] && incoming[index] != cfg_ignore_index;
+    end
+  end
+
+  // Slot map
+  // With at most four active tokens they take lane group B's slots 4 and up
+  // in token order, and group A stays off for the tile. Otherwise a token's
+  // slot is its own number. An inactive token's slot is never used.
+  logic [3:0] active_count;
+  logic [2:0] rank;
+
+  always_comb begin
+    active_count = 4'd0;
+    for (int index = 0; index < 8; index++) begin
+      active_count = active_count + {3'd0, active[index]};
+    end
+    compact = active_count <= 4'd4;
+
+    rank = 3'd0;
+    for (int index = 0; index < 8; index++) begin
+      token_slot[index] = compact ? 3'd4 + rank : 3'(index);
+      rank = rank + {2'd0, active[index]};
+    end
+
+    for (int index = 0; index < 8; index++) begin
+      if (compact) begin
+        slot_active[index] = index >= 4 && 4'(index - 4) < active_count;
+      end else begin
+        slot_active[index] = active[index];
+      end
     end
   end
 

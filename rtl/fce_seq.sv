@@ -28,7 +28,14 @@ module fce_seq
 
   input  logic        hidden_done,
   input  logic [7:0]  active,
+  input  logic [7:0]  slot_active,
+  input  logic [2:0]  token_slot [8],
+  input  logic        compact,
   input  logic [31:0] target [8],
+  output logic [7:0]  tile_slot_active,
+  output logic [2:0]  tile_token_slot [8],
+  output logic        tile_split,
+  output logic [1:0]  tile_split_terms,
 
   input  logic [1:0]  weight_full,
   output logic [1:0]  weight_release,
@@ -45,8 +52,10 @@ module fce_seq
 
   output op_t         op,
   output logic [1:0]  weight_read,
+  output logic [1:0]  weight_read_soon,
   output logic [7:0]  weight_read_addr,
   output logic [3:0]  hidden_read,
+  output logic [3:0]  hidden_read_soon,
   output logic [7:0]  hidden_read_addr
 );
 
@@ -112,7 +121,7 @@ module fce_seq
     row_final <= cfg_vocab_count - 20'd1;
   end
 
-  // Active tokens of each lane group in token order
+  // Active slots of each lane group in slot order
   logic [1:0] group_token_next [2][4];
   logic [2:0] group_count_next [2];
   logic [1:0] group_a_token [4];
@@ -127,7 +136,7 @@ module fce_seq
         group_token_next[group][index] = 2'd0;
       end
       for (int index = 0; index < 4; index++) begin
-        if (active[4 * group + index]) begin
+        if (slot_active[4 * group + index]) begin
           group_token_next[group][group_count_next[group][1:0]] = 2'(index);
           group_count_next[group] = group_count_next[group] + 3'd1;
         end
@@ -140,6 +149,37 @@ module fce_seq
     group_b_token <= group_token_next[1];
     group_a_first <= 3'd4 - group_count_next[0];
     group_b_first <= 3'd4 - group_count_next[1];
+  end
+
+  // Slot map of the tile
+  // A compacted tile with tokens of both groups sums group A's tokens first
+  // in lane group B, and restarts at its first group-B token, tile_split_terms
+  // term slots before the end of the word.
+  logic [2:0] slot_token_next [8];
+  logic [2:0] slot_token [8];
+  logic [2:0] group_b_tokens;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      slot_token_next[index] = 3'(index);
+    end
+    for (int index = 0; index < 8; index++) begin
+      if (active[index]) begin
+        slot_token_next[token_slot[index]] = 3'(index);
+      end
+    end
+    group_b_tokens = 3'd0;
+    for (int index = 4; index < 8; index++) begin
+      group_b_tokens = group_b_tokens + {2'd0, active[index]};
+    end
+  end
+
+  always_ff @(posedge tile_clk) begin
+    tile_slot_active <= slot_active;
+    tile_token_slot <= token_slot;
+    slot_token <= slot_token_next;
+    tile_split <= compact && active[3:0] != 4'd0 && active[7:4] != 4'd0;
+    tile_split_terms <= group_b_tokens[1:0];
   end
 
   // Position
@@ -172,7 +212,8 @@ module fce_seq
   always_ff @(posedge core_clk) begin
     stall <= ~weight_full;
     for (int pair = 0; pair < 4; pair++) begin
-      pair_ready[pair] <= (grad_ready[pair] || !active[pair]) && (grad_ready[pair + 4] || !active[pair + 4]);
+      pair_ready[pair] <= (grad_ready[pair] || !tile_slot_active[pair])
+                       && (grad_ready[pair + 4] || !tile_slot_active[pair + 4]);
     end
     loss_drained <= loss_empty;
   end
@@ -197,7 +238,7 @@ module fce_seq
   );
 
   always_ff @(posedge slot_clk) begin
-    slot_target <= target[slot];
+    slot_target <= target[slot_token[slot]];
     target_hit <= slot_target == {12'd0, row};
     row_is_last <= row == row_final;
     row_after <= row + 20'd1;
@@ -241,6 +282,10 @@ module fce_seq
   assign remainder = phase_step % 4'(DHIDDEN_STEPS);
   assign term_a = term - group_a_first[1:0];
   assign term_b = term - group_b_first[1:0];
+
+  logic [1:0] restart_term;
+
+  assign restart_term = 2'd0 - tile_split_terms;
 
   always_comb begin
     state_next = state;
@@ -294,7 +339,7 @@ module fce_seq
       end
 
       LOGIT: begin
-        if (step <= word_last && active[slot]) begin
+        if (step <= word_last && tile_slot_active[slot]) begin
           op_next.valid = 1'b1;
           op_next.kind = OP_LOGIT;
           op_next.token = slot;
@@ -324,23 +369,23 @@ module fce_seq
         end
       end
 
-      // slot[1:0] is the token pair. A word period that starts before the
+      // slot[1:0] is the slot pair. A word period that starts before the
       // pair's gradients are ready issues nothing and is repeated, so the
       // reads stay on their 16/LANES-cycle slots.
       DHIDDEN: begin
         if (phase_step == 4'd0) begin
           period_go_next = word != 7'd0 || pair_ready[slot[1:0]];
           if (period_go_next) begin
-            weight_read_next[read_buffer] = active[{1'b0, slot[1:0]}] || active[{1'b1, slot[1:0]}];
+            weight_read_next[read_buffer] = tile_slot_active[{1'b0, slot[1:0]}] || tile_slot_active[{1'b1, slot[1:0]}];
             release_next = slot[1:0] == 2'd3 && word == word_last;
-            if (active[{1'b0, slot[1:0]}]) begin
+            if (tile_slot_active[{1'b0, slot[1:0]}]) begin
               op_next.valid = 1'b1;
               op_next.kind = OP_DHIDDEN;
               op_next.token = {1'b0, slot[1:0]};
               op_next.word = word;
             end
           end
-        end else if (phase_step == 4'd1 && period_go && active[{1'b1, slot[1:0]}]) begin
+        end else if (phase_step == 4'd1 && period_go && tile_slot_active[{1'b1, slot[1:0]}]) begin
           op_next.valid = 1'b1;
           op_next.kind = OP_DHIDDEN;
           op_next.group_b = 1'b1;
@@ -392,8 +437,8 @@ module fce_seq
             op_next.kind = OP_DWEIGHT;
             op_next.group_b = 1'b1;
             op_next.token = {1'b1, group_b_token[term_b]};
-            op_next.first_term = term_b == 2'd0;
-            op_next.last_term = term == 2'd3;
+            op_next.first_term = term_b == 2'd0 || (tile_split && term == restart_term);
+            op_next.last_term = term == 2'd3 || (tile_split && term == restart_term - 2'd1);
             hidden_read_next[{1'b1, group_b_token[term_b][1]}] = 1'b1;
             hidden_addr_next = {group_b_token[term_b][0], word};
           end
@@ -445,14 +490,16 @@ module fce_seq
         end
       end
 
+      // The drain walks the tokens in order, with slot counting tokens, and
+      // reads each active token's rows from its slot.
       DRAIN: begin
         if (credits != 3'd0) begin
           credit_take = 1'b1;
           op_next.beat = 1'b1;
           op_next.valid = active[slot];
           op_next.kind = OP_DRAIN;
-          op_next.group_b = slot[2];
-          op_next.token = slot;
+          op_next.group_b = tile_token_slot[slot][2];
+          op_next.token = tile_token_slot[slot];
           op_next.word = word;
           op_next.last_word = word == word_last;
           if (word == word_last) begin
@@ -606,13 +653,16 @@ module fce_seq
   // Lane operations and beat markers reach their first registers an edge
   // after the issue register, so the phases that issue them, taken from the
   // state, are a cycle early for the lane and output region gates. A group
-  // without an active token is never issued an operation.
+  // without an active slot is never issued an operation.
   logic lane_phase;
 
   assign lane_phase = state == DHIDDEN || state == DWEIGHT || state == DRAIN;
-  assign lane_issue[0] = lane_phase && active[3:0] != 4'd0;
-  assign lane_issue[1] = lane_phase && active[7:4] != 4'd0;
+  assign lane_issue[0] = lane_phase && tile_slot_active[3:0] != 4'd0;
+  assign lane_issue[1] = lane_phase && tile_slot_active[7:4] != 4'd0;
   assign beat_issue = state == DWEIGHT || state == DRAIN;
+
+  assign weight_read_soon = weight_read_next;
+  assign hidden_read_soon = hidden_read_next;
 
   // The dot-product region takes the next operation's reads and operands.
   // A drain moves nothing there.

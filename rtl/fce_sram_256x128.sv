@@ -13,9 +13,9 @@ module fce_sram_256x128 (
 );
 
   // Own clock gate
-  // Each macro has its own copy of its region's gate, fed by the region's
-  // enable, so that the layout can put the gate beside the macro's clock pin
-  // and both netlists carry it.
+  // Each weight and hidden buffer has a gate of its own, fed by its own
+  // access enable, so that the layout can put the gate beside the macro's
+  // clock pin and both netlists carry it.
   logic macro_clk;
 
   fce_clock_gate u_clock_gate (
@@ -37,6 +37,11 @@ module fce_sram_256x128 (
   // Port conflict
   always @(posedge macro_clk) begin
     assert (!(read && write));
+  end
+
+  // Every access finds its clock on
+  always @(posedge clk) begin
+    assert (!(read || write) || clock_enable || scan_en);
   end
 
 endmodule

@@ -39,4 +39,9 @@ module fce_sram_256x256 (
     assert (!(read && write));
   end
 
+  // Every access finds its clock on
+  always @(posedge clk) begin
+    assert (!(read || write) || clock_enable || scan_en);
+  end
+
 endmodule

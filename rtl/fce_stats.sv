@@ -3,9 +3,10 @@
 // unit fetches m, compares it with z in a cycle of its own and writes
 // m' = max(m, z), forms m - m' and z - m' on its adder, their exponentials on
 // its exp unit, rounds s * exp(m - m') on its multiplier and adds exp(z - m').
-// The finish pulse then walks the tokens in order: log(s) on the log unit,
-// lse = m + log(s) and loss = lse - t on the adder, and one loss word per
-// token, zero for an inactive token.
+// The state is kept by slot. The finish pulse then walks the tokens in order,
+// each at its slot: log(s) on the log unit, lse = m + log(s) and
+// loss = lse - t on the adder, and one loss word per token, zero for an
+// inactive token.
 module fce_stats (
   input  logic        clk,
   input  logic        rst,
@@ -16,6 +17,7 @@ module fce_stats (
   input  logic        in_target_row,
   input  logic        finish,
   input  logic [7:0]  active,
+  input  logic [2:0]  token_slot [8],
   output logic        finish_busy,
   output logic        work_next,
   output logic        loss_valid,
@@ -47,10 +49,13 @@ module fce_stats (
   logic [31:0] target_logit [8];
 
   // sequence state
-  // The token is also kept one-hot, for the write enables of the token state.
+  // The slot is also kept one-hot, for the write enables of the slot state.
+  // In the finish, loss_token walks the tokens and token holds its slot.
   state_t      state;
   logic [2:0]  token;
   logic [7:0]  token_select;
+  logic [2:0]  loss_token;
+  logic [2:0]  next_slot;
   logic [31:0] logit;
   logic [1:0]  settle;
   logic        exp_ready;
@@ -142,11 +147,12 @@ module fce_stats (
   logic last_token;
   logic terms_ready;
 
-  assign last_token = token == 3'd7;
+  assign last_token = loss_token == 3'd7;
+  assign next_slot = token_slot[loss_token + 3'd1];
   assign terms_ready = (exp_ready || exp_done) && (product_ready || mul_done);
   assign exp_start = state == STATE_EXP_MAX || (state == STATE_WAIT_EXP_MAX && exp_done);
   assign mul_start = state == STATE_WAIT_EXP_MAX && exp_done;
-  assign log_start = state == STATE_LOG && active[token];
+  assign log_start = state == STATE_LOG && active[loss_token];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -196,7 +202,7 @@ module fce_stats (
           end
         end
         STATE_LOG: begin
-          if (active[token]) begin
+          if (active[loss_token]) begin
             state <= STATE_WAIT_LOG;
           end else begin
             state <= STATE_EMIT;
@@ -251,8 +257,9 @@ module fce_stats (
     case (state)
       STATE_IDLE: begin
         if (finish) begin
-          token <= 3'd0;
-          token_select <= 8'd1;
+          loss_token <= 3'd0;
+          token <= token_slot[0];
+          token_select <= 8'd1 << token_slot[0];
         end else if (in_valid) begin
           token <= in_token;
           token_select <= 8'd1 << in_token;
@@ -303,8 +310,9 @@ module fce_stats (
         end
       end
       STATE_EMIT: begin
-        token <= token + 3'd1;
-        token_select <= {token_select[6:0], token_select[7]};
+        loss_token <= loss_token + 3'd1;
+        token <= next_slot;
+        token_select <= 8'd1 << next_slot;
       end
       default: begin
       end
@@ -341,7 +349,7 @@ module fce_stats (
   // loss words
   always_ff @(posedge clk) begin
     if (state == STATE_EMIT) begin
-      loss_word <= active[token] ? {lse[token], sum} : 64'd0;
+      loss_word <= active[loss_token] ? {lse[token], sum} : 64'd0;
     end
   end
 

@@ -149,12 +149,12 @@ module issime_fce
   );
 
   // Region and unit clocks
-  // The dot-product region with its buffers, a lane group with its dHidden
-  // buffers and the output stage are clocked only while they have
-  // operations, reads or writes, and the statistics and gradient units only
-  // while a logit is on its way to them or in their work, besides the
-  // sequencer's own phases. A taken stream beat is written to its buffer at
-  // the next edge, so the handshake itself wakes the dot-product region.
+  // The dot-product region, a lane group with its dHidden buffers and the
+  // output stage are clocked only while they have operations, reads or
+  // writes, and the statistics and gradient units only while a logit is on
+  // its way to them or in their work, besides the sequencer's own phases.
+  // Each weight and hidden buffer is clocked only for its own reads and
+  // writes, so a stream beat wakes its buffer and not the region.
   logic       stats_active_next;
   logic       grad_active_next;
   logic       dot_issue;
@@ -175,8 +175,7 @@ module issime_fce
   logic       grad_clk;
 
   always_ff @(posedge core_clk) begin
-    region_enable[0] <= dot_issue || dot_in_flight || (weight_tvalid && weight_tready)
-                     || (hidden_tvalid && hidden_tready) || core_reset;
+    region_enable[0] <= dot_issue || dot_in_flight || core_reset;
     region_enable[1] <= lane_issue[0] || lane_in_flight[0] || core_reset;
     region_enable[2] <= lane_issue[1] || lane_in_flight[1] || core_reset;
     region_enable[3] <= beat_issue || output_in_flight || core_reset;
@@ -229,8 +228,12 @@ module issime_fce
   // Inputs
   logic         hidden_done;
   logic [7:0]   active;
+  logic [7:0]   slot_active;
+  logic [2:0]   token_slot [8];
+  logic         compact;
   logic [31:0]  target [8];
   logic [3:0]   hidden_write;
+  logic [3:0]   hidden_write_soon;
   logic [7:0]   hidden_write_addr;
   logic [127:0] hidden_write_data;
   logic         hidden_frame_error;
@@ -251,10 +254,14 @@ module issime_fce
     .hidden_tready    (hidden_tready),
     .hidden_tlast     (hidden_tlast),
     .write            (hidden_write),
+    .write_soon       (hidden_write_soon),
     .write_addr       (hidden_write_addr),
     .write_data       (hidden_write_data),
     .target           (target),
     .active           (active),
+    .slot_active      (slot_active),
+    .token_slot       (token_slot),
+    .compact          (compact),
     .hidden_done      (hidden_done),
     .frame_error      (hidden_frame_error),
     .busy             (hidden_busy)
@@ -295,8 +302,10 @@ module issime_fce
   // Sequencer
   op_t        op;
   logic [1:0] weight_read;
+  logic [1:0] weight_read_soon;
   logic [7:0] weight_read_addr;
   logic [3:0] hidden_read;
+  logic [3:0] hidden_read_soon;
   logic [7:0] hidden_read_addr;
   logic       aborting;
   logic       stats_finish;
@@ -307,6 +316,10 @@ module issime_fce
   logic [7:0] grad_ready;
   logic       grad_beat_taken;
   logic       units_busy;
+  logic [7:0] tile_slot_active;
+  logic [2:0] tile_token_slot [8];
+  logic       tile_split;
+  logic [1:0] tile_split_terms;
 
   fce_seq #(
     .LANES (LANES)
@@ -328,7 +341,14 @@ module issime_fce
     .aborting          (aborting),
     .hidden_done       (hidden_done),
     .active            (active),
+    .slot_active       (slot_active),
+    .token_slot        (token_slot),
+    .compact           (compact),
     .target            (target),
+    .tile_slot_active  (tile_slot_active),
+    .tile_token_slot   (tile_token_slot),
+    .tile_split        (tile_split),
+    .tile_split_terms  (tile_split_terms),
     .weight_full       (weight_full),
     .weight_release    (weight_release),
     .stats_finish      (stats_finish),
@@ -341,18 +361,33 @@ module issime_fce
     .units_busy        (units_busy),
     .op                (op),
     .weight_read       (weight_read),
+    .weight_read_soon  (weight_read_soon),
     .weight_read_addr  (weight_read_addr),
     .hidden_read       (hidden_read),
+    .hidden_read_soon  (hidden_read_soon),
     .hidden_read_addr  (hidden_read_addr)
   );
 
   // Weight and hidden buffers
+  // A weight beat is written at the edge after its handshake, and a hidden
+  // word at the edge after its write select.
   logic [127:0] weight_read_data [2];
   logic [127:0] hidden_read_data [4];
+  logic [1:0]   weight_buffer_enable;
+  logic [3:0]   hidden_buffer_enable;
+
+  always_ff @(posedge core_clk) begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      weight_buffer_enable[buffer] <= weight_read_soon[buffer] || (weight_tvalid && weight_tready) || core_reset;
+    end
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      hidden_buffer_enable[buffer] <= hidden_read_soon[buffer] || hidden_write_soon[buffer] || core_reset;
+    end
+  end
 
   fce_sram_256x128 u_weight_buf0 (
     .clk          (core_clk),
-    .clock_enable (region_enable[0]),
+    .clock_enable (weight_buffer_enable[0]),
     .scan_en      (scan_en),
     .read         (weight_read[0]),
     .read_addr    (weight_read_addr),
@@ -364,7 +399,7 @@ module issime_fce
 
   fce_sram_256x128 u_weight_buf1 (
     .clk          (core_clk),
-    .clock_enable (region_enable[0]),
+    .clock_enable (weight_buffer_enable[1]),
     .scan_en      (scan_en),
     .read         (weight_read[1]),
     .read_addr    (weight_read_addr),
@@ -376,7 +411,7 @@ module issime_fce
 
   fce_sram_256x128 u_hidden_buf0 (
     .clk          (core_clk),
-    .clock_enable (region_enable[0]),
+    .clock_enable (hidden_buffer_enable[0]),
     .scan_en      (scan_en),
     .read         (hidden_read[0]),
     .read_addr    (hidden_read_addr),
@@ -388,7 +423,7 @@ module issime_fce
 
   fce_sram_256x128 u_hidden_buf1 (
     .clk          (core_clk),
-    .clock_enable (region_enable[0]),
+    .clock_enable (hidden_buffer_enable[1]),
     .scan_en      (scan_en),
     .read         (hidden_read[1]),
     .read_addr    (hidden_read_addr),
@@ -400,7 +435,7 @@ module issime_fce
 
   fce_sram_256x128 u_hidden_buf2 (
     .clk          (core_clk),
-    .clock_enable (region_enable[0]),
+    .clock_enable (hidden_buffer_enable[2]),
     .scan_en      (scan_en),
     .read         (hidden_read[2]),
     .read_addr    (hidden_read_addr),
@@ -412,7 +447,7 @@ module issime_fce
 
   fce_sram_256x128 u_hidden_buf3 (
     .clk          (core_clk),
-    .clock_enable (region_enable[0]),
+    .clock_enable (hidden_buffer_enable[3]),
     .scan_en      (scan_en),
     .read         (hidden_read[3]),
     .read_addr    (hidden_read_addr),
@@ -480,6 +515,7 @@ module issime_fce
     .in_target_row (logit_target_row),
     .finish        (stats_finish),
     .active        (stats_active),
+    .token_slot    (tile_token_slot),
     .finish_busy   (stats_finish_busy),
     .work_next     (stats_work_next),
     .loss_valid    (stats_loss_valid),
@@ -609,14 +645,14 @@ module issime_fce
   );
 
   // Outputs
-  // The output stage reads a lane group's activity only in dWeight beats,
-  // long after the tokens are known.
+  // The output stage reads lane group B's activity only in dWeight beats,
+  // long after the slots are known.
   logic grad_out_busy;
   logic loss_busy;
   logic group_b_active;
 
   always_ff @(posedge core_clk) begin
-    group_b_active <= active[7:4] != 4'd0;
+    group_b_active <= tile_slot_active[7:4] != 4'd0;
   end
 
   fce_grad_out #(
@@ -629,6 +665,8 @@ module issime_fce
     .scan_en        (scan_en),
     .aborting       (aborting),
     .group_b_active (group_b_active),
+    .split          (tile_split),
+    .split_terms    (tile_split_terms),
     .op             (op),
     .sum_word_a     (sum_word[0]),
     .sum_word_b     (sum_word[1]),
