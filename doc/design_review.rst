@@ -387,6 +387,95 @@ the other limit cases. The review of the specification covers them.
 Review of the release 1.1 specification
 ---------------------------------------
 
-The specification as changed for release 1.1 goes to one more reader with
-no part in the plan. The review covers the cases that the second reading did
-not reach, and its findings will be added here, numbered on from row 21.
+The specification as changed for release 1.1 went to one more reader with no
+part in the plan, who was given the requirements, this specification and the
+interface specification and no RTL. The reader walked every four-token mask
+class, 0 to 8 active tokens, activity by ignore index, H from 64 to 1,024,
+the weight stall, the freeze in pass 2 and in the drain, core reset during a
+freeze, back-to-back tiles, abort and scan, and the power and setup budgets.
+H below 64 was not reached, because the register refuses it. The findings
+were checked against the RTL, and the table gives what each led to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - At masks with tokens in both token groups the specification's own
+       arithmetic leaves 0.026 mW under the limit, and the first-sum
+       register (256 bits loaded once a word, only at half load) is not
+       counted in it.
+     - high
+     - The register stays, because the output stage's group A registers
+       still shift the last word's sums out while the first sum of the next
+       word completes, and lane group A's registers lie on the far side of
+       the block. Its cost is measured, not estimated, together with the
+       buffer enables of its own (section Power plan).
+     - Pre-route estimate at all 70 masks beside r10 after clock-tree
+       synthesis, and the power check on r11 (Issime-FCE run records,
+       r11).
+   * - 23
+     - The first hidden word can follow the second target beat at once. If
+       the map stood only at the edge of that word's write select, the word
+       would go to the last tile's slot, or its buffer clock would stay off.
+     - medium
+     - The active flags are compared on the beat register as the targets
+       load, the map stands one cycle after it, and the word's write select
+       and its buffer's clock enable are both registered one cycle later.
+       The buffers assert that every access finds its clock on.
+     - Back-to-back tiles that compact differently with no gap in the
+       hidden stream, in the extra testbench, and the buffer assertion in
+       every run.
+   * - 24
+     - The rule that gives group A's part of a dWeight sum was stated for
+       the old lane groups only. Kept as it was, a split compacted tile
+       would drop group A's sum, and an unclocked register would add a
+       stale one.
+     - medium
+     - Group A's part comes from lane group A when one of its slots is
+       active, from the first-sum register in a split compacted tile, and
+       is +0 otherwise (section dWeight sums).
+     - Every four-token mask on the RTL (bench-masks) and compacted tiles
+       after full ones in the extra testbench.
+   * - 25
+     - A tile without an active token could hang if the weight buffers were
+       freed by their last read, since no slot reads.
+     - medium
+     - No change. Buffers are freed at the sequencer's position for the
+       phase's last word, whether a read was issued or not, and the
+       dWeight beat marker comes from the sequencer, not the lane groups.
+     - Mask 0x00 in the locked testbench (masks run) and in the extra
+       testbench.
+   * - 26
+     - Idle power is not derived in the specification.
+     - low
+     - Idle is measured, 9.5% of full load on r10 against 15%.
+     - Power check on r11.
+   * - 27
+     - The slot map and active flags have no reset value, and a stale
+       target logit could stay in a slot across tiles.
+     - low
+     - No change. Every lane issue is qualified by the sequencer's phase,
+       which resets, and a slot's target logit is loaded (or set to +0)
+       with its maximum at the first row.
+     - Four-state reset simulation, and back-to-back tiles in the extra
+       testbench.
+   * - 28
+     - The dHidden phase's wait for a pair's gradients cannot occur at any
+       legal H.
+     - low
+     - No change in release 1.1. The wait guards the schedule and costs
+       nothing, and coverage meets its bar with it.
+     - Coverage in the sign-off run.
+   * - 29
+     - A restart select added in front of the lane adders would sit on the
+       read-modify-write path at +1.65 ps.
+     - low
+     - The restart sets the existing first-term flag, which loads -0 through
+       the select that already serves the first term, so no cell is added.
+     - Setup on the read-modify-write path on r11 beside r10's.

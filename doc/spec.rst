@@ -98,7 +98,10 @@ Targets count as well as the mask. With mask 0xFF and the targets of tokens
 The ignore test needs the targets, so the map is formed once both target
 beats are in. The active flags are compared on a target beat as its targets
 are loaded, and the map stands one cycle after the second target beat's
-register. A hidden word reaches its buffer one cycle later than in release
+register. Counted from the edge e that takes the second target beat into the
+beat register, the active flags and the map stand at e + 1, the first word
+(which may be taken at e + 1) has its write select and its buffer's clock
+enable registered at e + 2, and the buffer writes it at e + 3. A hidden word reaches its buffer one cycle later than in release
 1.0, through a second register after the beat register, so even a first word
 that follows the second target beat at once is written by the map.
 ``hidden_tready`` stays high through the load as before. The map stays fixed
@@ -462,6 +465,11 @@ symmetric). With no token of group A (0xF0 for example) the tile is exactly
 a release 1.0 tile with lane group A empty. Every tile therefore gives the
 bits of the two-group sum, and the testbench and its expected results are
 unchanged.
+
+Put together, the output stage's group A part of a word is lane group A's sum
+when lane group A has an active slot, the first-sum register in a compacted
+tile with tokens of both groups, and +0 otherwise. Group B's part is lane
+group B's final sum when lane group B has an active slot, and +0 otherwise.
 
 Token order at the outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
