@@ -188,7 +188,7 @@ power_corner_libs = $(foreach vt,LVT RVT SLVT, \
 define power_table_session
 	POWER_ACTIVITY=$(4) POWER_SCENARIO=$(1) POWER_CORNER=$(2) POWER_INSTANCES=$(3) POWER_OUT=$(5) \
 	POWER_LIBS="$(call power_corner_libs,$(2)) $(POWER_MACRO_LIBS)" POWER_ODB=$(ODB) POWER_SPEF=$(SPEF) \
-	POWER_SDC=constraints/func.sdc POWER_SCOPE=$(POWER_SCOPE) \
+	POWER_ESTIMATE=$(POWER_ESTIMATE) POWER_SDC=constraints/func.sdc POWER_SCOPE=$(POWER_SCOPE) \
 	$(OPENROAD) -no_splash -no_init -exit -threads 1 scripts/power/power_table.tcl > $(5)/$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(5)/$(1)_$(2).log; echo "power-table: the $(1) session at $(2) failed"; exit 1; }
 endef
@@ -197,7 +197,7 @@ endef
 power_table_report = $(PYTHON) scripts/power/power_table.py table --reports $(1) --check $(2) --activity $(3) \
   --netlist $(NETLIST) --liberty $(call power_corner_libs,TT) \
   --corner-liberty $(foreach corner,$(POWER_CORNERS),$(corner)=$(POWER_NLDM)/asap7sc7p5t_SEQ_RVT_$(corner)_nldm_220123.lib) \
-  --output $(4)
+  --output $(4) $(if $(filter 1,$(POWER_ESTIMATE)),--estimate)
 
 .PHONY: power-table power-table-fault
 
@@ -205,7 +205,7 @@ power_table_report = $(PYTHON) scripts/power/power_table.py table --reports $(1)
 # and full load alone at the other corners. Every other mask's figures come
 # from check-power.
 power-table: power-inputs
-	@test -n "$(SPEF)" || { echo "power-table: the table needs the SPEF"; exit 1; }
+	@test -n "$(SPEF)" -o "$(POWER_ESTIMATE)" = 1 || { echo "power-table: the table needs the SPEF"; exit 1; }
 	@rm -rf $(POWER_TABLE_DIR)
 	@mkdir -p $(POWER_TABLE_DIR)
 	@extremes=$$($(PYTHON) scripts/power/power_table.py extremes --check $(POWER_CHECK_DIR)) \

@@ -89,22 +89,43 @@ module fce_grad_out
     .gated_clk   (add_clk)
   );
 
-  // Group sums, shifted out one element a cycle. A group without an active
-  // token hands in nothing and gives +0. With 8 lanes the next word's sums
-  // of group A arrive while element 7 is still to be added, so group A has
-  // a ninth slot that keeps it for that cycle.
-  logic [31:0] group_a [9];
-  logic [31:0] group_b [8];
+  // Group sums
+  // A group's word waits in hold registers that are clocked once a word, and
+  // an operand register takes one element a cycle for the adder. The word
+  // marker that stands at an element's stage selects it, so the select needs
+  // no counter. Group B's element 0 goes to its operand straight from the
+  // lane group, at the edge that loads the rest. A group without an active
+  // slot hands in nothing and gives +0.
+  localparam int ELEMENT_A_STAGE = TAKE_A_STAGE + 1;
 
-  // Group B's sums are all +0 in a tile without an active token in the
-  // group. Its registers then take +0 at the first word and stay unclocked
-  // after it, so the adder reads them without a select.
+  logic [31:0] group_a [8];
+  logic [31:0] group_b [1:7];
+  logic [31:0] operand_a;
+  logic [31:0] operand_b;
+
+  logic hold_a_enable;
+  logic hold_a_clk;
+
+  always_ff @(posedge core_clk) begin
+    hold_a_enable <= word_marker[TAKE_A_STAGE-1] || reset;
+  end
+
+  fce_clock_gate u_hold_a_gate (
+    .clk         (core_clk),
+    .enable      (hold_a_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hold_a_clk)
+  );
+
+  // Group B's sums are all +0 in a tile without an active slot in the
+  // group. Its hold registers then take +0 at the first word and stay
+  // unclocked after it.
   logic group_b_enable;
   logic group_b_clk;
   logic group_b_zero;
 
   always_ff @(posedge core_clk) begin
-    group_b_enable <= ((group_b_active || !group_b_zero) && word_marker[TAKE_A_STAGE+9:TAKE_A_STAGE-1] != '0) || reset;
+    group_b_enable <= ((group_b_active || !group_b_zero) && word_marker[TAKE_B_STAGE-1]) || reset;
   end
 
   always_ff @(posedge core_clk) begin
@@ -124,8 +145,9 @@ module fce_grad_out
 
   // First sum of a split compacted tile
   // Lane group B forms group A's tokens' sum first and hands it over
-  // 2 x split_terms edges before its own, while the last word's sums still
-  // shift out here. It waits in a register of its own for the usual take.
+  // 2 x split_terms edges before its own, while the last word's group A
+  // elements are still being added. It waits in a register of its own for
+  // the usual take.
   localparam int FIRST_LATEST = TAKE_B_STAGE - 2;
 
   logic         first_enable;
@@ -156,29 +178,38 @@ module fce_grad_out
     first_sum <= sum_word_b;
   end
 
-  always_ff @(posedge add_clk) begin
-    group_a[0] <= group_a[1];
-    if (word_marker[TAKE_A_STAGE]) begin
-      for (int element = 0; element < 8; element++) begin
-        if (split) begin
-          group_a[element + 1] <= first_sum[32 * element +: 32];
-        end else begin
-          group_a[element + 1] <= sum_valid_a ? sum_word_a[32 * element +: 32] : 32'd0;
-        end
-      end
-    end else begin
-      for (int element = 1; element < 8; element++) begin
-        group_a[element] <= group_a[element + 1];
+  // Hold registers
+  always_ff @(posedge hold_a_clk) begin
+    for (int element = 0; element < 8; element++) begin
+      if (split) begin
+        group_a[element] <= first_sum[32 * element +: 32];
+      end else begin
+        group_a[element] <= sum_valid_a ? sum_word_a[32 * element +: 32] : 32'd0;
       end
     end
   end
 
   always_ff @(posedge group_b_clk) begin
+    for (int element = 1; element < 8; element++) begin
+      group_b[element] <= sum_valid_b ? sum_word_b[32 * element +: 32] : 32'd0;
+    end
+  end
+
+  // Operands
+  always_ff @(posedge add_clk) begin
+    operand_a <= 32'd0;
+    operand_b <= 32'd0;
     for (int element = 0; element < 8; element++) begin
-      if (word_marker[TAKE_B_STAGE]) begin
-        group_b[element] <= sum_valid_b ? sum_word_b[32 * element +: 32] : 32'd0;
-      end else if (element < 7) begin
-        group_b[element] <= group_b[element + 1];
+      if (word_marker[ELEMENT_A_STAGE + element]) begin
+        operand_a <= group_a[element];
+      end
+    end
+    if (word_marker[TAKE_B_STAGE]) begin
+      operand_b <= sum_valid_b ? sum_word_b[31:0] : 32'd0;
+    end
+    for (int element = 1; element < 8; element++) begin
+      if (word_marker[TAKE_B_STAGE + element]) begin
+        operand_b <= group_b[element];
       end
     end
   end
@@ -189,8 +220,8 @@ module fce_grad_out
   fce_fp32_add u_add (
     .clk_mid (add_clk),
     .clk_out (add_clk),
-    .a       (group_a[0]),
-    .b       (group_b[0]),
+    .a       (operand_a),
+    .b       (operand_b),
     .sum     (element_sum)
   );
 

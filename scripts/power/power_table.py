@@ -61,6 +61,9 @@ UNIT_ROWS = (
 STAGING_PART = ("  of which dHidden wrappers", re.compile(r"^u_dhidden_buf\d$"))
 
 
+# Parasitics that a session must have read
+PARASITICS = "spef"
+
 class TableError(Exception):
     pass
 
@@ -143,9 +146,9 @@ def read_session(folder, scenario, corner):
         raise TableError(f"{path}: the session read windows of another scenario: {sorted(done - expected)}")
     if session["corner"] != corner:
         raise TableError(f"{path}: the session ran corner {session['corner']}, not {corner}")
-    if session["parasitics"] != "spef" or session["clocks"] != "propagated":
+    if session["parasitics"] != PARASITICS or session["clocks"] != "propagated":
         raise TableError(f"{path}: parasitics {session['parasitics']} and clocks {session['clocks']}, "
-                         f"where SPEF and a propagated tree are needed")
+                         f"where {PARASITICS} parasitics and a propagated tree are needed")
     return session
 
 
@@ -888,6 +891,8 @@ def build(args):
     if absent:
         failures.append(f"{len(absent)} of the {len(power_check.half_masks())} masks were not run")
     lines.extend(f"OVER: {failure}" for failure in failures)
+    if PARASITICS != "spef":
+        lines.append("ESTIMATE: the parasitics are estimated from placement, and no figure here is a sign-off figure")
     lines.append("POWER TABLE DONE")
     text = "\n".join(lines) + "\n"
     Path(args.output).write_text(text)
@@ -925,7 +930,12 @@ def main():
                        help="one Liberty file of each corner, for its voltage and temperature")
     table.add_argument("--period-ps", type=int, default=1000, help="core_clk period")
     table.add_argument("--output", required=True)
+    table.add_argument("--estimate", action="store_true",
+                       help="take sessions on estimated parasitics, for the pre-route estimate")
     args = parser.parse_args()
+    global PARASITICS
+    if getattr(args, "estimate", False):
+        PARASITICS = "estimate"
     try:
         return extremes(args) if args.command == "extremes" else build(args)
     except (TableError, CheckError, OSError) as problem:

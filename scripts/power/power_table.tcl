@@ -42,9 +42,17 @@ if {$tree_built} {
   puts $session "clocks ideal"
 }
 
-require_file $::env(POWER_SPEF) "SPEF"
-read_spef $::env(POWER_SPEF)
-puts $session "parasitics spef"
+if {$::env(POWER_SPEF) ne ""} {
+  require_file $::env(POWER_SPEF) "SPEF"
+  read_spef $::env(POWER_SPEF)
+  puts $session "parasitics spef"
+} elseif {[info exists ::env(POWER_ESTIMATE)] && $::env(POWER_ESTIMATE) eq "1"} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  puts $session "parasitics estimate"
+} else {
+  error "no SPEF given, and estimates are not allowed (POWER_ESTIMATE=1 allows them for development)"
+}
 flush $session
 
 # Instances with power
