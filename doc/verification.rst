@@ -24,6 +24,39 @@ a half-load name without a case folder, on a case whose operand file names a
 missing folder, on a case whose mask differs from its name, on a mask of
 eight tokens, and on a case with one expected dHidden beat changed.
 
+Token compaction testbench
+--------------------------
+
+Release 1.1 runs tiles with at most four active tokens in lane group B's
+slots (Issime-FCE specification, section Token slots). The top-level
+testbench and its cases are frozen as they were at release 1.0.2, and the
+change passes them unchanged: the twelve runs, and the 70 masks of
+``make bench-masks``, all with ``row_cycles`` 4,096. A second testbench,
+``tb/compact/issime_fce_compact_tb.sv``, covers what compaction adds. The
+sign-off command runs it as an extra bench of the same top, with ten runs:
+compacted tiles of every split at H = 64 and at H = 1,024 with the row time
+of full load, one to three and five to seven active tokens, inactivity by
+ignore index, back-to-back tiles that compact differently, core reset in a
+freeze with a compacted mask, and gaps in the hidden stream around the
+target beats. Its runs, its cases and the broken RTL copies that each run was
+seen to fail on are listed in ``tb/compact/README.rst``.
+
+Every weight and hidden buffer wrapper asserts, on the ungated clock, that
+each read or write finds its clock enable on. The assertion failed in the
+workload run on a version of the compaction RTL whose buffer clocks still
+followed the stream handshakes, because a hidden word was written a cycle
+after its handshake (``u_hidden_buf3``, 1,162 ns), and it passes in every
+run of both testbenches on the released RTL.
+
+With the extra bench, the mutants of the sign-off run on RTL 0575490 were
+caught at 29 of 30 in the full draw and 17 of 20 in the control draw. The
+top-level testbench alone catches 27 and 17, over both bars. Two mutants
+that the top-level testbench alone leaves are caught by the extra bench:
+the output stage's first-sum take for two group-B tokens forced to the
+three-token stage (a 2-2 split tile then gives wrong dWeight words), and
+mutant 9 below, which the ignored-target tiles reach. The other four
+survivors are those of the table below.
+
 Surviving mutants
 -----------------
 
