@@ -170,8 +170,20 @@ $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.inputs | $(FAST_CELL_LIBS)
 # Detailed routing takes most of the run, so it gets more threads of its own.
 DRT_THREADS ?= 12
 
-$(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/grt.odb FORCE
-	$(call record_inputs,$(BUILD_DIR)/grt.odb flow/drt.tcl $(COMMON) $(FUNC_SDC),THREADS=$(DRT_THREADS))
+$(BUILD_DIR)/hold_split.inputs: $(BUILD_DIR)/grt.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/grt.odb flow/hold_split.tcl $(HOLD_HELPERS) $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+
+$(BUILD_DIR)/hold_split.odb: $(BUILD_DIR)/hold_split.inputs | $(FAST_CELL_LIBS)
+	$(call run_openroad,hold_split)
+
+$(BUILD_DIR)/hold_repair.inputs: $(BUILD_DIR)/hold_split.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/hold_split.odb flow/hold_repair.tcl $(HOLD_HELPERS) $(COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+
+$(BUILD_DIR)/hold_repair.odb: $(BUILD_DIR)/hold_repair.inputs | $(FAST_CELL_LIBS)
+	$(call run_openroad,hold_repair)
+
+$(BUILD_DIR)/drt.inputs: $(BUILD_DIR)/hold_repair.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/hold_repair.odb flow/drt.tcl $(COMMON) $(FUNC_SDC),THREADS=$(DRT_THREADS))
 
 $(BUILD_DIR)/drt.odb: $(BUILD_DIR)/drt.inputs | $(FAST_CELL_LIBS)
 	$(call run_openroad,drt,$(DRT_THREADS))
@@ -310,7 +322,7 @@ $(BUILD_DIR)/reports/route.png: $(BUILD_DIR)/final.odb flow/route_image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -no_init flow/route_image.tcl > $(BUILD_DIR)/logs/route_image.log 2>&1
 	@test -s $@ || { tail -n 20 $(BUILD_DIR)/logs/route_image.log; exit 1; }
 
-.PHONY: synth floorplan tapcell pdn scan global_place stitch place place_repair cts tree_fix sram_clocks cts_repair grt drt clock_split clock_eco eco final gds views check-floorplan ci-flow clean
+.PHONY: synth floorplan tapcell pdn scan global_place stitch place place_repair cts tree_fix sram_clocks cts_repair grt hold_split hold_repair drt clock_split clock_eco eco final gds views check-floorplan ci-flow clean
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 tapcell: $(BUILD_DIR)/tapcell.odb
@@ -325,6 +337,8 @@ tree_fix: $(BUILD_DIR)/tree_fix.odb
 sram_clocks: $(BUILD_DIR)/sram_clocks.odb
 cts_repair: $(BUILD_DIR)/cts_repair.odb
 grt: $(BUILD_DIR)/grt.odb
+hold_split: $(BUILD_DIR)/hold_split.odb
+hold_repair: $(BUILD_DIR)/hold_repair.odb
 drt: $(BUILD_DIR)/drt.odb
 clock_split: $(BUILD_DIR)/clock_split.odb
 clock_eco: $(BUILD_DIR)/clock_eco.odb

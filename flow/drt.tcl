@@ -3,10 +3,10 @@
 set ::corners {slow fast}
 set ::clock_tree_built 1
 source flow/common.tcl
-load_checkpoint grt
+load_checkpoint hold_repair
 
 if {![grt::have_routes]} {
-  error "grt.odb holds no global routes"
+  error "hold_repair.odb holds no global routes"
 }
 
 detailed_route -output_drc [report_file drt_drc.rpt] -droute_end_iter 64 -verbose 1
