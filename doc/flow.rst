@@ -22,6 +22,7 @@ Running
    make place_repair       # setup repair on the placed database
    make cts_repair         # clock tree, SRAM clocks and repair at SS and FF
    make grt                # global route and repair
+   make hold_repair        # setup-critical loads off hold chains, hold again
    make final              # detailed route, fill, netlist, DEF and SPEF
    make gds                # GDS with the kit's cell layouts
    make views              # LEF, Liberty per corner and the other hand-off views
@@ -106,6 +107,14 @@ Stages
      - ``flow/grt.tcl``
      - ``grt.odb``
      - ``grt_timing.txt``, ``grt_congestion.rpt``
+   * - ``hold_split``
+     - ``flow/hold_split.tcl``
+     - ``hold_split.odb``
+     - ``hold_split.txt``
+   * - ``hold_repair``
+     - ``flow/hold_repair.tcl``
+     - ``hold_repair.odb``
+     - ``hold_repair_timing.txt``
    * - ``drt``
      - ``flow/drt.tcl``
      - ``drt.odb``
@@ -244,6 +253,15 @@ capacitance again, on its parasitics, with the moved cells routed again
 after each. The margins come from r6, which met every slew limit at global
 route with 10% and showed 17 pins over 320 ps after extraction, and lost 5
 ps of setup.
+
+After global route, ``hold_split`` takes setup-critical loads off the hold
+buffer chains that repair puts at a driver for its other loads. A load whose
+setup slack is under 15 ps and whose hold slack is over 100 ps moves to the
+chain's root net, or, where the chain's first inverter or buffer also feeds
+hold-critical loads, to a copy of that cell driven from the root.
+``hold_repair`` then repairs hold again in a session of its own, because the
+resizer does not take cells added outside it. On r11 the stages moved only 4
+loads and left the worst paths as they were (``runs/r11_grt.rst``).
 
 Shift-mode hold on the paths from ``scan_in`` and the reset ports is
 repaired at ``cts_repair``, ``grt`` and ``eco`` by ``flow/shift_hold.tcl``.

@@ -360,6 +360,18 @@ r10 are on the 1.6:1 outline, the runs before them on 1.78:1.
      - 88,289 without taps
      - 12,370
      - 55.6%
+   * - r11
+     - 0575490
+     - global route, repaired, then ``hold_split`` and ``hold_repair``
+       (token compaction; not detail-routed)
+     - -44.25
+     - -0.41
+     - -2.9 ps
+     - 0
+     - not routed
+     - n/a
+     - n/a
+     - n/a
 
 RTL freeze
 ----------
@@ -455,6 +467,9 @@ Records
 - ``r10_route.rst``: r8's flow with ``clock_split`` and ``clock_eco`` on
   the routed database, built twice from an empty build folder; SIGNOFF
   PASS with an empty pending list, and every own check passes.
+- ``r11_grt.rst``: token compaction (RTL 0575490) judged by the power
+  estimate after the clock tree, which passes at 59.23% worst, and stopped
+  at global route at -44 ps setup on the lane feedback behind hold buffers.
 - ``release-1.0.rst``: the release run of 1.0, its times and figures.
 - ``release-1.0.1.rst``: release 1.0.1 on r10's layout, with early timing
   models, half-load power at five token masks (the three with two active

@@ -1,0 +1,135 @@
+r11: token compaction, judged before routing and stopped at global route
+========================================================================
+
+RTL 0575490 with the flow of 32b5a98, built in ``build/issime_fce`` from
+synthesis with ``THREADS=8``. r11 is the release 1.1 power change: tiles with
+at most four active tokens run in lane group B's slots, every weight and
+hidden buffer is clocked for its own accesses, and the output stage keeps
+each group's word in hold registers clocked once a word (Issime-FCE
+specification, sections Token slots, dWeight sums and Power plan). The
+pre-route power estimate passes its gate, but global route misses setup by
+44 ps, so r11 was not detail-routed. There is no r11 layout picture.
+
+Pre-route power estimate
+------------------------
+
+``make power-estimate`` runs check-power on the ``cts_repair`` database,
+with its clock tree and with parasitics estimated from placement, at full
+load, idle and all 70 masks with four active tokens. r10's RTL was taken to
+the same stage by the same scripts (its own build folder), and
+``scripts/power/estimate_gate.py`` adds r10's offset from that estimate to
+its final figure, mask by mask, to the candidate's estimate. r10's estimate
+reads 65.12% at 0x1E against 65.15% final, so the stage tracks the final
+figure closely. The full tables are in ``r11_grt/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate at ``cts_repair``
+     - Full load
+     - Idle
+     - 0x1E
+     - Worst mask
+     - Worst, corrected
+   * - r10 RTL e6edbe3
+     - 23.021 mW
+     - 9.6%
+     - 65.12%
+     - 0x1E 65.12%
+     - 65.15%
+   * - Compaction and buffer enables (dba418c)
+     - 23.687 mW
+     - 9.8%
+     - 59.44%
+     - 0xA9 59.69%
+     - 59.60%, 5 masks above 59.5%
+   * - Plus the output stage's hold registers (0575490)
+     - 23.295 mW
+     - 10.0%
+     - 59.09%
+     - 0x2E 59.19%
+     - 59.23%, none above 59.5%
+
+Each change is scored as its fall at half load less 0.6 times its fall at
+full load, from the estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Fall at full load
+     - Fall at 0x1E
+     - Score at 0x1E
+     - Score at the worst mask after it
+   * - Compaction and buffer enables
+     - -0.666 mW (a rise)
+     - 0.911 mW
+     - 1.311 mW
+     - 0.968 mW (0xAC)
+   * - Output stage hold registers
+     - 0.392 mW
+     - 0.316 mW
+     - 0.081 mW
+     - 0.084 mW (0xAC)
+
+Compaction works as planned: every four-token mask now runs as a 4-0 mask
+does, within 0.8 points of 0xF0. Its full-load rise of 0.666 mW is mostly
+outside the RTL that changed (power table on the estimate, by unit against
+r10's): the dHidden buffer wrappers +0.193 mW and the dot-product array
++0.176 mW, whose RTL is as in r10, the clock tree +0.072 mW, and the output
+stage +0.126 mW, of which 0.025 mW is the first-sum register, whose inputs
+toggle at full load with its clock off. The hold registers remove 17 shifting 32-bit registers
+from the adder's clock and take back 0.392 mW at full load. The corrected
+full load, 23.854 mW, is inside r10 plus 2% (24.04 mW). These are estimates
+at a pre-route stage, not sign-off figures.
+
+Global route
+------------
+
+Global route had no overflow (18.5% usage), but ended at -44.62 ps setup
+and -20.47 ps hold (r10: +9.7 and +4.3 ps at the same stage). A session on
+the global-route database lists 24 setup-failing endpoints, 22 of them on
+lane group A's adders from the lane capture registers
+(``dhidden_write_data``), and 4 hold-failing ones, at the dHidden macro's
+write data and at the output stage's group A hold registers. The worst
+path::
+
+   dhidden_write_data[464]$_SDFF_PP0_/QN   550.3
+   hold30406/Y (BUFx2)                     585.9
+   hold29873/Y (BUFx2)                     625.2
+   _081942_/Y (INVx3)                      650.4
+   ...
+   u_lane_group_a.g_lane[2].u_add.mid_near_diff[7]$_DFF_P_/D  1449.7
+   data required 1405.1, slack -44.6
+
+The capture registers have only a QN output, and one inverter and buffer
+tree from it feeds the lane adders' feedback, the dHidden macro and the
+output stage. Hold repair put its buffers at the root of that tree, so the
+feedback path, which has the most setup pressure in the block, carries up
+to three hold buffers (about 75 ps). Clock-tree synthesis on r11 added 2,584
+hold buffers against r10's 1,970, and 442 of them sit at the capture
+registers' outputs against r10's 308. The launching leaf of the worst path
+also arrives about 78 ps after the capturing one at SS. Why r11 needs more
+hold delay there than r10 was not found: the hold registers now have a
+clock gate of their own, and the placement differs.
+
+``hold_split`` and ``hold_repair`` (new stages after global route) move a
+setup-critical load behind a hold chain to the chain's root net, or to a
+copy of the chain's first inverter when that inverter also feeds
+hold-critical loads, and then repair hold again in a session of their own.
+On r11 they moved 4 loads, none on the worst paths, because the inverter's
+tree feeds the macro below the first buffer too. Setup stayed at -44.25 ps,
+and hold came to -2.88 ps.
+
+Not done
+--------
+
+Detailed routing was not started, because the flow routes only at timing
+nearly met, so r11 has no routed database, sign-off run, power check with
+SPEF, IR table or layout picture. The gate-enable timing report and the
+hold-buffer count on a routed r11 were not taken. The next attempt must
+split the capture registers' output trees by load class, so that the
+feedback branch carries no hold buffer (for example a register output and
+inverter of its own for the dHidden write data, or the output stage's hold
+registers clocked from the lane group's branch), then route from global
+route.
