@@ -439,7 +439,11 @@ indices a cycle. A lane group with k active slots issues them in term slots
 4 - k to 3 of each word, in slot order, so its sums complete at the same time
 in every word. Outside a compacted tile slot order is token order, and each
 lane group forms the sum of its token group. The output stage adds group A's
-sum and group B's and queues one 256-bit beat per word.
+sum and group B's and queues one 256-bit beat per word. It keeps each
+group's word in hold registers loaded once a word, and an operand register
+of each group takes one element a cycle for the adder, selected by the word
+marker of that element's stage. Group B's element 0 goes to its operand
+straight from the lane group.
 
 In a compacted tile lane group B holds the tokens of both token groups, and it
 forms both sums in one pass over its term slots. The first slot that holds a
@@ -816,9 +820,16 @@ groups to about 59.5% of full load. The items are these:
   registers stay on the ungated clock, so that a reset reaches every enable
   at once. This item saves nothing, but it rules out saving trunk power by
   moving those registers behind their own gates.
+- The output stage's group sums wait in hold registers and reach the adder
+  through one operand register a group, in place of 17 registers that
+  shifted every cycle of the adder's window. This answers part of the
+  output stage's 0.700 mW at 0x1E, and it falls at both loads.
 
-The implementation may take only part of these items. **What they save is
-not measured yet, and will be stated here from the measurements below.**
+The first two items were built with compaction and are measured with it.
+The pre-route estimate (Issime-FCE run records, r11) scores compaction and
+the buffer enables together at 0.97 mW at the worst mask after them, which
+left that mask at 59.60% of full load once corrected, and the hold
+registers at 0.08 mW, which brought the worst mask to 59.23%.
 
 The figures that decide are measured later. Because the clock tree draws
 4.518 of the 15.357 mW at 0x1E and 6.274 of the 23.573 mW at full load, a

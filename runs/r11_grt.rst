@@ -109,9 +109,18 @@ feedback path, which has the most setup pressure in the block, carries up
 to three hold buffers (about 75 ps). Clock-tree synthesis on r11 added 2,584
 hold buffers against r10's 1,970, and 442 of them sit at the capture
 registers' outputs against r10's 308. The launching leaf of the worst path
-also arrives about 78 ps after the capturing one at SS. Why r11 needs more
-hold delay there than r10 was not found: the hold registers now have a
-clock gate of their own, and the placement differs.
+also arrives about 78 ps after the capturing one at SS.
+
+The extra hold delay comes from the output stage's new gate. On the
+``sram_clocks`` database at FF, before any hold repair, the group A hold
+registers clock at 285 ps through ``u_hold_a_gate``, which sits behind
+three of ``tree_fix``'s delay buffers, a leaf and a further delay buffer,
+while the lane capture registers that feed them clock at 214 ps and the
+first-sum register at 217 ps. The worst such path misses hold by 35 ps
+(``first_sum[230]`` to ``group_a[1][102]``), and hold repair then delays
+the shared nets of lane group A's sum word, feedback paths included. In
+r10 the group A registers were on the adder's gate and took the sums
+directly.
 
 ``hold_split`` and ``hold_repair`` (new stages after global route) move a
 setup-critical load behind a hold chain to the chain's root net, or to a
@@ -127,9 +136,8 @@ Not done
 Detailed routing was not started, because the flow routes only at timing
 nearly met, so r11 has no routed database, sign-off run, power check with
 SPEF, IR table or layout picture. The gate-enable timing report and the
-hold-buffer count on a routed r11 were not taken. The next attempt must
-split the capture registers' output trees by load class, so that the
-feedback branch carries no hold buffer (for example a register output and
-inverter of its own for the dHidden write data, or the output stage's hold
-registers clocked from the lane group's branch), then route from global
-route.
+hold-buffer count on a routed r11 were not taken. The next attempt brings
+the hold registers' clock back to the lane clocks' arrival, with group A's
+hold registers on the adder's gate and a load select (d24a114), builds the
+clock tree again, and judges setup at global route before detailed
+routing.
