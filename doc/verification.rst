@@ -48,7 +48,8 @@ followed the stream handshakes, because a hidden word was written a cycle
 after its handshake (``u_hidden_buf3``, 1,162 ns), and it passes in every
 run of both testbenches on the released RTL.
 
-With the extra bench, the mutants of the sign-off run on RTL 0575490 were
+With the extra bench, the mutants of the sign-off run on RTL 0575490, and
+again on d24a114, were
 caught at 29 of 30 in the full draw and 17 of 20 in the control draw. The
 top-level testbench alone catches 27 and 17, over both bars. Two mutants
 that the top-level testbench alone leaves are caught by the extra bench:
