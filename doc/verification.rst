@@ -46,7 +46,7 @@ each read or write finds its clock enable on. The assertion failed in the
 workload run on a version of the compaction RTL whose buffer clocks still
 followed the stream handshakes, because a hidden word was written a cycle
 after its handshake (``u_hidden_buf3``, 1,162 ns), and it passes in every
-run of both testbenches on the released RTL.
+run of both testbenches on the current RTL (d24a114).
 
 With the extra bench, the mutants of the sign-off run on RTL 0575490, and
 again on d24a114, were
