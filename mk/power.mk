@@ -279,3 +279,32 @@ power-estimate:
 	grep -q '^Parasitics: ESTIMATES' $(ESTIMATE_DIR)/check.txt \
 	  || { tail -n 30 $(ESTIMATE_DIR)/check.txt; echo "power-estimate: check-power gave no report (exit $$status)"; exit 1; }; \
 	echo "power-estimate: check-power on $(ESTIMATE_STAGE) exited $$status; report in $(ESTIMATE_DIR)/check.txt"
+
+# The pre-route gate: the candidate's estimate plus the released layout's
+# offset from its estimate at the same stage to its final figure, mask by
+# mask. The released figures are read from the committed gate record of r11,
+# whose released and estimate columns are r10's final check-power report and
+# r10's estimate at cts_repair (printed to 0.01 points). The reports themselves
+# stood in a build folder that is gone.
+ESTIMATE_RECORD ?= runs/r11_grt/estimate_gate.txt
+ESTIMATE_GATE ?= 59.5
+
+.PHONY: power-estimate-gate power-estimate-gate-fault
+power-estimate-gate:
+	@$(PYTHON) scripts/power/estimate_gate.py --released-record $(ESTIMATE_RECORD) \
+	  --candidate-estimate $(ESTIMATE_DIR)/check.txt --gate $(ESTIMATE_GATE) | tee $(ESTIMATE_DIR)/gate.txt
+
+# Seen failing: a record with one mask row dropped, and one with a row mangled.
+power-estimate-gate-fault:
+	@mkdir -p $(ESTIMATE_DIR)/gate_fault
+	@grep -v '^0x1E ' $(ESTIMATE_RECORD) > $(ESTIMATE_DIR)/gate_fault/dropped.txt
+	@sed 's/^0x2E   3-1 /0x2E   3-1 x/' $(ESTIMATE_RECORD) > $(ESTIMATE_DIR)/gate_fault/mangled.txt
+	@for fault in dropped:'69 of 70 masks, missing 0x1E' mangled:'mask row not parsed: 0x2E'; do \
+	  name=$${fault%%:*}; expected=$${fault#*:}; status=0; \
+	  $(PYTHON) scripts/power/estimate_gate.py --released-record $(ESTIMATE_DIR)/gate_fault/$$name.txt \
+	    --candidate-estimate $(ESTIMATE_DIR)/check.txt > $(ESTIMATE_DIR)/gate_fault/$$name.log 2>&1 || status=$$?; \
+	  test $$status -ne 0 || { echo "power-estimate-gate-fault: $$name passed"; exit 1; }; \
+	  grep -qF "$$expected" $(ESTIMATE_DIR)/gate_fault/$$name.log \
+	    || { echo "power-estimate-gate-fault: $$name failed without '$$expected'"; cat $(ESTIMATE_DIR)/gate_fault/$$name.log; exit 1; }; \
+	done
+	@echo "power-estimate-gate-fault: both broken records failed the gate, as they must"

@@ -43,21 +43,77 @@ def read_report(path):
     return full, idle, masks
 
 
+RECORD_FULL = re.compile(r"^Full load \(mW\): released final (\d+\.\d+), released estimate (\d+\.\d+),")
+RECORD_IDLE = re.compile(r"^Idle \(% of full load\): released final (\d+\.\d), released estimate (\d+\.\d),")
+RECORD_MASK = re.compile(r"^0x([0-9A-F]{2})\s+\d-\d\s+(\d+\.\d+)%\s+(\d+\.\d+)%\s+[-+]\d+\.\d+\s+\d+\.\d+%\s+\d+\.\d+%$")
+
+
+def read_record(path):
+    """The released layout's final and estimate figures from an earlier gate's printed output.
+
+    Ratios are printed to 0.01 points, so each mask's power is rebuilt as its
+    ratio times the full-load figure; the offsets then carry that rounding.
+    """
+    fulls = idles = None
+    final_masks = {}
+    estimate_masks = {}
+    with open(path) as record:
+        for number, line in enumerate(record, 1):
+            line = line.rstrip("\n")
+            if match := RECORD_FULL.match(line):
+                fulls = float(match.group(1)), float(match.group(2))
+            elif match := RECORD_IDLE.match(line):
+                idles = float(match.group(1)), float(match.group(2))
+            elif match := RECORD_MASK.match(line):
+                mask = int(match.group(1), 16)
+                if mask in final_masks:
+                    raise ReportError(f"{path}: mask 0x{mask:02X} appears twice")
+                final_masks[mask] = float(match.group(2))
+                estimate_masks[mask] = float(match.group(3))
+            elif line.startswith("0x"):
+                raise ReportError(f"{path}:{number}: mask row not parsed: {line}")
+    if fulls is None:
+        raise ReportError(f"{path}: no full-load line")
+    if idles is None:
+        raise ReportError(f"{path}: no idle line")
+    expected = {mask for mask in range(256) if bin(mask).count("1") == 4}
+    if set(final_masks) != expected:
+        missing = sorted(expected - set(final_masks))
+        raise ReportError(f"{path}: {len(final_masks)} of {MASKS} masks, missing "
+                          + " ".join(f"0x{mask:02X}" for mask in missing[:8]))
+    reports = []
+    for index, masks in enumerate((final_masks, estimate_masks)):
+        full = fulls[index]
+        reports.append((full, full * idles[index] / 100.0,
+                        {mask: full * ratio / 100.0 for mask, ratio in masks.items()}))
+    return reports
+
+
 def split(mask):
     return f"{bin(mask & 0x0F).count('1')}-{bin(mask & 0xF0).count('1')}"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--released-final", required=True, help="check-power report of the released layout")
-    parser.add_argument("--released-estimate", required=True, help="estimate of the released RTL at the stage")
+    parser.add_argument("--released-final", help="check-power report of the released layout")
+    parser.add_argument("--released-estimate", help="estimate of the released RTL at the stage")
+    parser.add_argument("--released-record", help="an earlier gate's printed output, in place of the two "
+                        "released reports: its released and estimate columns")
     parser.add_argument("--candidate-estimate", required=True, help="estimate of the candidate RTL at the stage")
     parser.add_argument("--gate", type=float, default=59.5, help="highest corrected half-load ratio, percent")
     args = parser.parse_args()
 
     try:
-        final = read_report(args.released_final)
-        released = read_report(args.released_estimate)
+        if args.released_record:
+            if args.released_final or args.released_estimate:
+                raise ReportError("give either --released-record or the two released reports, not both")
+            final, released = read_record(args.released_record)
+        elif args.released_final and args.released_estimate:
+            final = read_report(args.released_final)
+            released = read_report(args.released_estimate)
+        else:
+            raise ReportError("the released figures are missing: give --released-record, "
+                              "or --released-final and --released-estimate")
         candidate = read_report(args.candidate_estimate)
     except (OSError, ReportError) as error:
         print(f"estimate-gate: {error}")
