@@ -70,6 +70,81 @@ proc location {iterm} {
   return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
 }
 
+# Gates that take their clock beside a peer gate. The tree builder balances
+# a gate's branch at SS with delay buffers ahead of it, and the balance does
+# not hold at FF. On r11's first build the output stage's group A hold gate
+# sat behind four such buffers and clocked its registers at 285 ps at FF,
+# against 214 ps for the lane capture registers and 217 ps for the
+# first-sum register that feed them, so hold repair delayed lane group A's
+# shared sum nets and its feedback paths missed setup by 44 ps. The hold
+# gate's clock pin moves onto the first-sum gate's clock net: both gates
+# load 256 registers of the output stage once a word, so their branches
+# then match at every corner. The buffers left driving nothing are removed.
+set clock_peers {
+  u_grad_out.u_hold_a_gate.u_icg u_grad_out.u_first_gate.u_icg
+}
+set peer_lines {}
+proc gate_sink_arrival {gate} {
+  set sinks {}
+  set subtree [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $subtree]} {
+    set net [lindex $subtree 0]
+    set subtree [lrange $subtree 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_tree_buffer $inst]} {
+        lappend subtree [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![is_clock_gate $inst]} {
+        lappend sinks "[$inst getName]/CLK"
+      }
+    }
+  }
+  if {![llength $sinks]} {
+    error "[$gate getName]: no registers under the gate"
+  }
+  set total 0.0
+  foreach name $sinks {
+    set total [expr {$total + [pin_arrival $name]}]
+  }
+  return [list [llength $sinks] [expr {$total / [llength $sinks]}]]
+}
+foreach {gate_name peer_name} $clock_peers {
+  set gate [$block findInst $gate_name]
+  set peer [$block findInst $peer_name]
+  if {$gate eq "NULL" || $peer eq "NULL"} {
+    error "clock peers: no instance $gate_name or $peer_name"
+  }
+  lassign [gate_sink_arrival $gate] count gate_before
+  lassign [gate_sink_arrival $peer] peer_count peer_before
+  set clock [$gate findITerm CLK]
+  set old_net [$clock getNet]
+  set new_net [[$peer findITerm CLK] getNet]
+  $clock disconnect
+  $clock connect $new_net
+  # Buffers that drove only the moved pin go, up the tree, until a net
+  # still has loads.
+  set removed 0
+  set net $old_net
+  while {[llength [$net getITerms]] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set inst [$driver getInst]
+    set input_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input_net
+  }
+  lassign [location $clock] gx gy
+  lassign [location [$peer findITerm CLK]] px py
+  lappend peer_lines [list $gate_name $peer_name $count $gate_before $peer_count $peer_before $removed \
+    [expr {abs($gx - $px) + abs($gy - $py)}]]
+}
+if {[llength $peer_lines]} {
+  estimate_parasitics -placement
+}
+
 # Clock nets: every net that a clock buffer, gate or clock port drives and
 # that reaches a clock pin. The tree builder marks them CLOCK.
 set clock_nets {}
@@ -176,6 +251,13 @@ proc move_clock {iterm net} {
 
 set report [report_file tree_fix.txt]
 set out [open $report w]
+foreach entry $peer_lines {
+  lassign $entry gate_name peer_name count gate_before peer_count peer_before removed distance
+  lassign [gate_sink_arrival [$block findInst $gate_name]] count gate_after
+  lassign [gate_sink_arrival [$block findInst $peer_name]] peer_count peer_after
+  puts $out [format "peer   %-40s onto %s's clock net (%.1f um apart), %d buffers removed; its %d registers %7.1f -> %7.1f ps, the peer's %d %7.1f -> %7.1f ps" \
+    $gate_name $peer_name $distance $removed $count $gate_before $gate_after $peer_count $peer_before $peer_after]
+}
 
 # Registers on upper nets go to the nearest leaf of their branch.
 set upper_moves 0

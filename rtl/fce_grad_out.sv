@@ -90,8 +90,8 @@ module fce_grad_out
   );
 
   // Group sums
-  // A group's word waits in hold registers loaded once a word, and an
-  // operand register takes one element a cycle for the adder. The word
+  // A group's word waits in hold registers that are clocked once a word, and
+  // an operand register takes one element a cycle for the adder. The word
   // marker that stands at an element's stage selects it, so the select needs
   // no counter. Group B's element 0 goes to its operand straight from the
   // lane group, at the edge that loads the rest. A group without an active
@@ -102,6 +102,20 @@ module fce_grad_out
   logic [31:0] group_b [1:7];
   logic [31:0] operand_a;
   logic [31:0] operand_b;
+
+  logic hold_a_enable;
+  logic hold_a_clk;
+
+  always_ff @(posedge core_clk) begin
+    hold_a_enable <= word_marker[TAKE_A_STAGE-1] || reset;
+  end
+
+  fce_clock_gate u_hold_a_gate (
+    .clk         (core_clk),
+    .enable      (hold_a_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hold_a_clk)
+  );
 
   // Group B's sums are all +0 in a tile without an active slot in the
   // group. Its hold registers then take +0 at the first word and stay
@@ -165,17 +179,12 @@ module fce_grad_out
   end
 
   // Hold registers
-  // Group A's stay on the adder's gate with a load select. A gate of their
-  // own clocked them 70 ps after the lane groups at FF, and the hold buffers
-  // that bought back landed on the lanes' feedback paths.
-  always_ff @(posedge add_clk) begin
-    if (word_marker[TAKE_A_STAGE]) begin
-      for (int element = 0; element < 8; element++) begin
-        if (split) begin
-          group_a[element] <= first_sum[32 * element +: 32];
-        end else begin
-          group_a[element] <= sum_valid_a ? sum_word_a[32 * element +: 32] : 32'd0;
-        end
+  always_ff @(posedge hold_a_clk) begin
+    for (int element = 0; element < 8; element++) begin
+      if (split) begin
+        group_a[element] <= first_sum[32 * element +: 32];
+      end else begin
+        group_a[element] <= sum_valid_a ? sum_word_a[32 * element +: 32] : 32'd0;
       end
     end
   end

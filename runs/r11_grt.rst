@@ -130,14 +130,62 @@ On r11 they moved 4 loads, none on the worst paths, because the inverter's
 tree feeds the macro below the first buffer too. Setup stayed at -44.25 ps,
 and hold came to -2.88 ps.
 
+Second build: group A's hold registers on the adder's gate (d24a114)
+--------------------------------------------------------------------
+
+RTL d24a114 put group A's hold registers on the adder's gate with a load
+select, and was built again from synthesis in an empty build folder with
+the flow of 43036b4 (``THREADS=8``). Clock-tree repair added 1,520 hold
+buffers (first build 2,584, r10 1,970), and global route met setup at
++4.53 ps with hold at -1.32 ps before the hold stages (first build -44.62
+and -20.47). The clock fix worked.
+
+The power estimate did not. ``make power-estimate`` and ``make
+power-estimate-gate`` (``r11_grt/estimate_gate_d24a114.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate at ``cts_repair``
+     - Full load
+     - Full load, corrected
+     - Worst mask
+     - Worst, corrected
+   * - First build (0575490)
+     - 23.295 mW
+     - 23.854 mW
+     - 0x2E 59.19%
+     - 59.23%, none above 59.5%
+   * - Second build (d24a114)
+     - 23.813 mW
+     - 24.384 mW
+     - 0xAC 59.65%
+     - 0x2E 59.55%, 3 masks above 59.5%
+
+The adder's gate runs every cycle of the adder's window, and the hold
+registers take a word once in each word, so the 256 group A registers on
+it were clocked about twice as often as on their own gate. That is the
+expected cause of the 0.518 mW rise at full load and 0.381 mW at 0x2E; no
+power table was taken on the second build, so the split by unit is not
+measured. The second build fails the pre-route gate and the full-load
+target of 24.04 mW, and was not routed.
+
+Third build: the hold gate's clock beside the first-sum gate
+------------------------------------------------------------
+
+The RTL goes back to 0575490's output stage (group A's hold registers on
+their own gate, clocked once a word), and the flow moves the clock: in
+``tree_fix``, the hold gate's clock pin moves onto the clock net of the
+first-sum gate, whose 256 registers feed the hold registers and clock with
+the lane capture registers, and the delay buffers that fed the hold gate
+alone are removed. Both gates then sit at the same point of the tree, so
+their branches match at every corner instead of at SS alone. This build is
+the layout r11 (``runs/r11_route.rst``).
+
 Not done
 --------
 
 Detailed routing was not started, because the flow routes only at timing
 nearly met, so r11 has no routed database, sign-off run, power check with
 SPEF, IR table or layout picture. The gate-enable timing report and the
-hold-buffer count on a routed r11 were not taken. The next attempt brings
-the hold registers' clock back to the lane clocks' arrival, with group A's
-hold registers on the adder's gate and a load select (d24a114), builds the
-clock tree again, and judges setup at global route before detailed
-routing.
+hold-buffer count on a routed r11 were not taken in the first two builds.
