@@ -218,7 +218,21 @@ estimate says without a trial, since a trial estimates the whole die's
 parasitics again. The port registers are found as the port clock check
 finds them (``scripts/port_registers.tcl``).
 
-Clock gates are handled first. A gate whose enable comes from a port (the
+Before anything else, a gate named as the clock peer of another takes its
+clock pin onto that gate's clock net, and tree buffers left driving nothing
+are removed. The tree builder balances a gate's branch at SS with delay
+buffers ahead of it, and that balance does not hold at FF. On r11's first
+build the output stage's group A hold gate sat behind such buffers and
+clocked its registers at 285 ps at FF against 214 to 217 ps for the lane
+capture and first-sum registers that feed them; hold repair then delayed
+the shared sum nets and lane group A's feedback paths, and global route
+missed setup by 44 ps (``runs/r11_grt.rst``). The hold gate is the peer of
+the first-sum gate, beside it and with as many registers, so both branches
+start from one net. ``tree_fix.txt`` gives the registers' mean arrival at SS
+before and after, and ``make gate-arrivals`` reports them at SS and FF
+beside the registers that feed them.
+
+Of the other moves, clock gates come first. A gate whose enable comes from a port (the
 20 slices of the grad and loss output registers) captures from that port at
 its clock pin, so the tree cells that the builder put under it (3 or 4 a
 gate) are taken out, its registers hang on its output directly, and it

@@ -46,7 +46,10 @@ each read or write finds its clock enable on. The assertion failed in the
 workload run on a version of the compaction RTL whose buffer clocks still
 followed the stream handshakes, because a hidden word was written a cycle
 after its handshake (``u_hidden_buf3``, 1,162 ns), and it passes in every
-run of both testbenches on the current RTL (d24a114).
+run of both testbenches on RTL 0575490 and on d24a114. The current RTL's
+output stage is 0575490's again (d24a114 moved group A's hold registers
+onto the adder's gate, and that was taken back for its power), so its
+figures are 0575490's until the sign-off run of the release gives its own.
 
 With the extra bench, the mutants of the sign-off run on RTL 0575490, and
 again on d24a114, were
