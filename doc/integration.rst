@@ -649,6 +649,158 @@ and a worst hold slack of 1.0 ps at FF.
 Power
 -----
 
+Release 1.1 on r11
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 runs a tile with at most four active tokens in lane group B's
+slots and leaves lane group A off (specification, sections Token slots and
+Power plan). Power is measured as for r10 below: TT, the same windows, the
+same testbench and cases, all 70 masks with four active tokens, SRAMs
+counted as the requirement counts them. The figures in this section come
+from ``make check-power`` and ``make power-table`` on r11's routed database
+with its SPEF, taken after detailed route and before the clock and ECO
+stages (``runs/r11_route/power_drt.txt``); the final database's figures are
+in ``runs/r11_route.rst`` where they were taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard cells at TT (mW)
+     - r10
+     - r11
+     - Change
+   * - Full load
+     - 23.573
+     - 24.149
+     - +0.576 (+2.4%)
+   * - Worst mask
+     - 15.357 (0x1E, 65.1%)
+     - 14.233 (0xAC, 58.9%)
+     - -1.124
+   * - Best mask
+     - 13.785 (0xF0, 58.5%)
+     - 14.005 (0x74, 58.0%)
+     - +0.220
+   * - Idle
+     - 2.248 (9.5%)
+     - 2.371 (9.8%)
+     - +0.123
+
+Every one of the 70 masks now lies between 58.0% and 58.9% of full load,
+within the limit of 60%, and idle at 9.8% within 15%. By class of split
+between lane groups A and B: 4-0 58.4%, 3-1 58.2% to 58.8%, 2-2 58.1% to
+58.9%, 1-3 58.0% to 58.6%, 0-4 58.1%; the table of ``make power-table``
+gives each mask. Since every mask runs in lane group B's four slots, the
+split no longer sets the cost; what is left is the number of token pairs
+that the dHidden phase touches and the data.
+
+Full load rose by 0.576 mW, over the release plan's bound of 2% (24.04 mW)
+by 0.109 mW. By unit, r10 against r11 at full load and at each release's
+worst mask:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (mW)
+     - Full load r10
+     - Full load r11
+     - Worst mask r10 (0x1E)
+     - Worst mask r11 (0xAC)
+   * - Dot-product array ``u_dot``
+     - 8.283
+     - 8.346
+     - 4.550
+     - 4.666
+   * - Lane group A
+     - 2.877
+     - 2.982
+     - 2.536
+     - 0.059
+   * - Lane group B
+     - 2.977
+     - 3.019
+     - 1.109
+     - 3.107
+   * - Output stage ``u_grad_out``
+     - 1.229
+     - 1.465
+     - 1.140
+     - 1.091
+   * - Staging and stream logic
+     - 1.195
+     - 1.463
+     - 0.948
+     - 0.614
+   * - of which the dHidden buffers' wrappers
+     - 0.947
+     - 1.192
+     - 0.705
+     - 0.349
+   * - Statistics, gradient, sequencer, top level
+     - 0.739
+     - 0.739
+     - 0.556
+     - 0.552
+   * - Clock tree and clock gates
+     - 6.274
+     - 6.135
+     - 4.518
+     - 4.144
+
+The rise at full load is in three units. The output stage (+0.236 mW) now
+holds each group's word in hold registers with operand selects and keeps a
+first-sum register for compacted tiles, whose inputs toggle at full load
+with its clock off. The dHidden buffers' wrappers (+0.245 mW) and lane
+group A (+0.105 mW) have logic that compaction changed only in the write
+path and the slot map; their rise was not traced further. The clock tree
+fell by 0.139 mW: the output stage's gates by 0.113 mW, since its 17
+shifting word registers left the adder's clock, and the dot-product gates
+by 0.138 mW, while the ungated trunk rose by 0.095 mW (306 registers
+against 297). At the worst mask lane group A falls from 2.536 to 0.059
+mW and the clock tree from 4.518 to 4.144 mW.
+
+The clock tree by gate, at full load and at each release's worst mask:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (mW)
+     - Full load r10
+     - Full load r11
+     - Worst r10 (0x1E)
+     - Worst r11 (0xAC)
+   * - ``core_clk`` trunk (ungated)
+     - 1.467
+     - 1.562
+     - 1.467
+     - 1.562
+   * - Lane group A region and lane clock
+     - 0.851
+     - 0.859
+     - 0.758
+     - 0.003
+   * - Lane group B region and lane clock
+     - 0.947
+     - 0.957
+     - 0.452
+     - 0.957
+   * - Output stage's gates (r11: 26, with the hold and first-sum gates)
+     - 0.347
+     - 0.234
+     - 0.347
+     - 0.245
+   * - Dot-product region, its seven gates and six macro clocks
+     - 2.184
+     - 2.046
+     - 1.178
+     - 1.081
+
+Power on r10 (release 1.0.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rest of this section is release 1.0.2's account of r10, the figures
+that release 1.1 started from.
+
 Power is taken at TT (0.70 V, 25 C) from testbench activity on r10's final
 netlist with SPEF. Full load and half load (4 of 8 tokens masked) are
 measured over the same steady window of rows, one pass 1 row of 1,024 cycles
