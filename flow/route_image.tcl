@@ -1,6 +1,8 @@
 # Routed layout for the run record, drawn off screen: cells, macros and the
 # signal routing, with the power grid above M5 left out so the wires show
-read_db $::env(BUILD_DIR)/final.odb
+# IMAGE_STAGE draws another routed stage (for a run that stopped before final)
+set image_stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "final"}]
+read_db $::env(BUILD_DIR)/$image_stage.odb
 
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
@@ -20,5 +22,5 @@ gui::set_display_controls "Misc/Detailed view" visible true
 
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -area $area -width 900 $::env(BUILD_DIR)/reports/route.png
+save_image -area $area -width 900 $::env(BUILD_DIR)/reports/[expr {$image_stage eq "final" ? "route" : "route_$image_stage"}].png
 exit

@@ -372,6 +372,18 @@ r10 are on the 1.6:1 outline, the runs before them on 1.78:1.
      - n/a
      - n/a
      - n/a
+   * - r11, third build
+     - 950ecbe
+     - detailed route; the ``clock_split`` route stalled and was stopped
+     - +3.2 at global route; -9.3 on the routed database (SPEF, SS)
+     - n/a
+     - +5.1 ps at global route
+     - 0
+     - 0 router violations after detailed route; ``clock_split``'s retry
+       stalled at 1,047
+     - n/a
+     - n/a
+     - n/a
 
 RTL freeze
 ----------
@@ -469,7 +481,12 @@ Records
   PASS with an empty pending list, and every own check passes.
 - ``r11_grt.rst``: token compaction (RTL 0575490) judged by the power
   estimate after the clock tree, which passes at 59.23% worst, and stopped
-  at global route at -44 ps setup on the lane feedback behind hold buffers.
+  at global route at -44 ps setup on the lane feedback behind hold buffers;
+  the second build (d24a114) met global route but failed the power gate.
+- ``r11_route.rst``: the third build, with the hold gate hung beside the
+  first-sum gate: power gate passed, timing met at global route, detailed
+  route clean, the power check passing at all 70 masks on the routed
+  database, and ``clock_split``'s route stalled and stopped.
 - ``release-1.0.rst``: the release run of 1.0, its times and figures.
 - ``release-1.0.1.rst``: release 1.0.1 on r10's layout, with early timing
   models, half-load power at five token masks (the three with two active
