@@ -317,12 +317,24 @@ if the total excess over these aims falls; a cell is tried only if at most
 arrivals are read as the sign-off command reads them, midway between early
 and late; on r8 they matched its figures to 0.1 ps.
 
-Detailed routing on a routed database routes the whole die again from the
-global routes: OpenROAD's detailed router keeps no wire of a database read
-from disk as it stands. On r10 the split's route first stopped on DRT-1231
-at an SE pin far from both new buffers, so the cause is not the new cells'
-placement; the retry, which destroys that net's wires too, then routed the
-whole die clean in 43 minutes with 35.8 GB at its peak.
+Detailed routing on a routed database assigns tracks over the whole die
+again and reads every existing wire. The tree's clock nets carry a
+non-default rule (double spacing), and read back from the database their
+wires break it against the supply rails and neighbour pins beside their
+pin-access vias, which the first route had not reported: on r11's split
+route the first pass found 754 M1 and 286 M2 spacing violations, each
+between a clock net with the rule and a supply or a neighbour pin, and no
+pass cleared them. Working round them the router ripped up the nets beside
+and stopped on DRT-1231 at a pin that the split had not touched
+(``u_loss_out.entry[3][36]/SE``), as on r7 and r10; the retry then
+rerouted the whole die and stalled at 1,047 violations (r7: 1,069; r10's
+retry routed clean in 43 minutes). ``route_eco`` therefore lifts the
+non-default rule from every net for the route and puts it back after it:
+the existing wires are judged by the layers' own rules, which sign-off
+applies, and keep the spacing that the first route gave them, and the nets
+routed again get the layers' own spacing. On r11 the split's route then
+ended clean after five passes (133, 4, 2, 2, 0 violations) and the stage
+took 19 minutes.
 
 ``flow/eco.tcl`` is a timing ECO on the routed database: it reads the SPEF
 that ``flow/extract.tcl`` writes in a session of its own (extraction drops
