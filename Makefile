@@ -190,7 +190,7 @@ $(BUILD_DIR)/drt.odb: $(BUILD_DIR)/drt.inputs | $(FAST_CELL_LIBS)
 
 # Extraction of the routed stages runs in a session of its own, since it
 # drops the router's patches from the database it reads.
-EXTRACTED_STAGES := drt clock_split
+EXTRACTED_STAGES := drt clock_split eco
 $(foreach stage,$(EXTRACTED_STAGES),$(BUILD_DIR)/$(stage)_extract.inputs): $(BUILD_DIR)/%_extract.inputs: $(BUILD_DIR)/%.odb FORCE
 	$(call record_inputs,$(BUILD_DIR)/$*.odb flow/extract.tcl,)
 
@@ -226,9 +226,18 @@ $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/clock_eco.odb $(BUILD_DIR)/clock_split.spe
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs | $(FAST_CELL_LIBS)
 	$(call run_openroad,eco,$(DRT_THREADS))
 
-# The final stage takes the ECO's database, or the router's with
-# ROUTED_STAGE=drt to see the routed design before the ECO.
-ROUTED_STAGE ?= eco
+# Shift-mode hold behind the input ports on the ECO's extraction, judged
+# with the fast corner alone as sign-off judges it; buffers that it adds are
+# routed.
+$(BUILD_DIR)/shift_eco.inputs: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef FORCE
+	$(call record_inputs,$(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef flow/shift_eco.tcl flow/route_eco.tcl $(HOLD_HELPERS) $(COMMON) $(FUNC_SDC),THREADS=$(DRT_THREADS))
+
+$(BUILD_DIR)/shift_eco.odb: $(BUILD_DIR)/shift_eco.inputs | $(FAST_CELL_LIBS)
+	$(call run_openroad,shift_eco,$(DRT_THREADS))
+
+# The final stage takes the shift hold ECO's database, or an earlier routed
+# stage's with ROUTED_STAGE= (drt to see the routed design before the ECOs).
+ROUTED_STAGE ?= shift_eco
 export ROUTED_STAGE
 
 $(BUILD_DIR)/final.inputs: $(BUILD_DIR)/$(ROUTED_STAGE).odb FORCE
@@ -322,7 +331,7 @@ $(BUILD_DIR)/reports/route.png: $(BUILD_DIR)/final.odb flow/route_image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -no_init flow/route_image.tcl > $(BUILD_DIR)/logs/route_image.log 2>&1
 	@test -s $@ || { tail -n 20 $(BUILD_DIR)/logs/route_image.log; exit 1; }
 
-.PHONY: synth floorplan tapcell pdn scan global_place stitch place place_repair cts tree_fix sram_clocks cts_repair grt hold_split hold_repair drt clock_split clock_eco eco final gds views check-floorplan ci-flow clean
+.PHONY: synth floorplan tapcell pdn scan global_place stitch place place_repair cts tree_fix sram_clocks cts_repair grt hold_split hold_repair drt clock_split clock_eco eco shift_eco final gds views check-floorplan ci-flow clean
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 tapcell: $(BUILD_DIR)/tapcell.odb
@@ -343,6 +352,7 @@ drt: $(BUILD_DIR)/drt.odb
 clock_split: $(BUILD_DIR)/clock_split.odb
 clock_eco: $(BUILD_DIR)/clock_eco.odb
 eco: $(BUILD_DIR)/eco.odb
+shift_eco: $(BUILD_DIR)/shift_eco.odb
 final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/reports/route.png
 gds: $(BUILD_DIR)/final.gds
 

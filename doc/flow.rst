@@ -131,6 +131,10 @@ Stages
      - ``flow/eco.tcl``
      - ``eco.odb``
      - ``eco_vt.txt``, ``eco_timing.txt``
+   * - ``shift_eco``
+     - ``flow/shift_eco.tcl``
+     - ``eco.spef``, ``shift_eco.odb``
+     - ``shift_eco.txt``
    * - ``final``
      - ``flow/final.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
@@ -278,7 +282,8 @@ resizer does not take cells added outside it. On r11 the stages moved only 4
 loads and left the worst paths as they were (``runs/r11_grt.rst``).
 
 Shift-mode hold on the paths from ``scan_in`` and the reset ports is
-repaired at ``cts_repair``, ``grt`` and ``eco`` by ``flow/shift_hold.tcl``.
+repaired at ``cts_repair``, ``grt``, ``eco`` and ``shift_eco`` by
+``flow/shift_hold.tcl``.
 The functional constraints hold ``scan_in`` at 0 and take no hold check from
 the reset ports, so functional repair never saw these paths, and r6 missed
 hold there by 83 ps at SS. The script reads the shift constraints with
@@ -356,8 +361,29 @@ Routing again the nets of every cell within 2 um of each change made the
 first pass worse on r6 (9,463 violations against 632) and was taken out.
 Setup is repaired by sizing and Vt swaps only, because rebuffering builds its
 trees from global routes, which a routed database read from disk lacks
-(RSZ-0074). ``final`` takes the ECO's database, or the router's with
-``ROUTED_STAGE=drt``. The ECO's detailed route reads the whole design and
+(RSZ-0074).
+
+``flow/shift_eco.tcl`` judges shift-mode hold behind the input ports once
+more, on the ECO's own extraction and with the fast corner alone, as
+sign-off times FF. The port budgets count from the register nearest the
+mean clock arrival, and the shift constraints hold ``scan_en`` at 1 before
+they measure it. With SE held at 1 the kit's ICG passes no clock edge in
+OpenSTA, so in the flow that mean covered only the 306 ungated registers of
+``core_clk`` (270.5 ps at FF on r11's ECO database), where sign-off, whose
+ICG arcs carry no such condition, takes all 11,519 (250.4 ps). The flow's
+reference register therefore clocked 20 ps late at FF, and its shift hold
+from the ports read that much too well: the ECO saw ``scan_in[3]`` at +7.6
+ps after its repair, and the sign-off run found -13.1 ps at FF and -6.1 ps
+at TT, with ``scan_in[5]`` and ``scan_in[6]`` short at FF too. The stage
+reads the shift constraints with ``scan_en`` = 1 dropped, which reproduced
+sign-off's three FF figures to 0.1 ps, adds BUFx2 cells behind each port
+under 5 ps and routes them through ``route_eco``. FF binds, since every
+port's TT slack lay between its FF and SS figures. The shift hold repairs
+at ``cts_repair``, ``grt`` and ``eco`` still read the constraints as they
+are and so judge these ports about 20 ps too well at FF; their margins
+(10 ps, 3 ps in the ECO) do not cover that, and this stage does. ``final``
+takes this stage's database, or an earlier routed stage's with
+``ROUTED_STAGE=`` (``drt`` for the routed design before the ECOs). The ECO's detailed route reads the whole design and
 needs about as much memory as the first route (over 30 GB), so nothing
 large may run beside it. ``drt`` also writes
 ``drt_unchecked.odb`` right after routing, outside make's targets, so that a
