@@ -3,6 +3,11 @@
 
 set corner_name $::env(GATE_CORNER)
 set ::corners [list [dict get {ss slow tt typical ff fast} $corner_name]]
+# The port budgets count from the register nearest the mean clock arrival
+# only once the tree is built; without this the inputs were timed from an
+# ideal clock edge, and paths from loss_ready and hidden_tvalid read about
+# 150 to 210 ps short of hold at FF on r11.
+set ::clock_tree_built 1
 source flow/common.tcl
 set delay [dict get {ss max tt max ff min} $corner_name]
 
