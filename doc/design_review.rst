@@ -479,3 +479,27 @@ were checked against the RTL, and the table gives what each led to.
      - The restart sets the existing first-term flag, which loads -0 through
        the select that already serves the first term, so no cell is added.
      - Setup on the read-modify-write path on r11 beside r10's.
+
+Outcomes on layout r11
+----------------------
+
+The rows whose cover is a figure of layout r11 were measured on its final
+database (``runs/r11_route.rst``, sign-off run at commit d923351):
+
+- Row 14: lane group B's read-modify-write path from ``use_feedback[7]``
+  into the adders has +2.05 ps of setup at SS with 12.0 ps of common-path
+  credit, and group A's +10.32 ps with 28.87 ps (``make rmw-timing``); on
+  the detail-routed database before the ECO group B's was -9.3 ps. r10's
+  credit on its worst path (+1.65 ps) was not measured, since r10's
+  database is not on this machine.
+- Rows 17 and 19: the estimate after clock-tree synthesis put the worst
+  mask at 59.22% corrected (0x2E); the final check reads 59.0% at 0xAC and
+  58.8% at 0x2E, full load 24.162 mW against the corrected 23.847 mW.
+- Rows 18 and 22: the power check passes at all 70 masks (58.0% to 59.0%)
+  and idle is 9.8% (row 26). The first-sum register's gate draws 0.012 mW
+  of clock power at the worst mask and the output stage 1.093 mW in all.
+- Rows 18 and 20: the final database has 2,172 hold buffers (r10 2,076),
+  877 of them behind ``weight_tdata`` and ``hidden_tdata`` (r10 1,341).
+- Row 29: as row 14; the first-term select added no cell on that path.
+- Row 21: the four-state reset simulation passes on the final netlist
+  (``make check-reset-x``).

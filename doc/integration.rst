@@ -7,8 +7,22 @@ is seen at the ports and registers is specified in the Issime-FCE interface
 specification. These notes give what the chip needs to place, feed, clock and
 test the block.
 
-Every figure below comes from run r10 and from the sign-off run on it. r10
-is RTL e6edbe3 with the flow at commit 098e9cf. It runs r8's flow to
+Release 1.1 is layout r11 (RTL 950ecbe), signed off at commit d923351 with
+``signoff run signoff/issime_fce.toml -j 8 --record`` on the final
+database (SIGNOFF PASS, 28 checks passed, nothing pending; setup +1.41 ps
+at SS, hold +3.39 ps at FF; ``runs/r11_route.rst``). The views delivered
+with release 1.1 are r11's, written and checked by ``make signoff`` on that
+database. The sections IR drop, Clocks and Power give r11's figures beside
+r10's; r11's port timing, clock insertion and IR tables, as ``make
+interface-timing``, ``make ir-table`` and ``make ir-full-load`` wrote them
+on r11, are ``runs/r11_route/interface_timing.txt``,
+``runs/r11_route/ir_table.txt`` and ``runs/r11_route/ir_table_full_load.txt``.
+The other sections (timing models, pins, port timing, resets, scan) keep
+r10's figures where they give any; r11 has the same outline, pins, modes
+and port budgets, and its own figures for them are in those files and in
+the views.
+
+r10 is RTL e6edbe3 with the flow at commit 098e9cf. It runs r8's flow to
 detailed route, then the ``clock_split`` and ``clock_eco`` stages on the
 routed database, and last an ECO, which met setup and hold with 24
 threshold-voltage swaps and needed no routing. r10's final database is
@@ -16,16 +30,13 @@ therefore the ECO's. It was built by ``make gds`` from an empty build
 folder, and ``make signoff`` at commit 4927123 ran the sign-off command on
 it. The sign-off run gave SIGNOFF PASS with 28 checks passed and nothing
 held pending, with setup slack of +1.65 ps and hold slack of +1.0 ps over
-both modes and all corners. The views and the project's own checks, which
-the same ``make signoff`` ran afterwards, passed too. Releases 1.0.1 and
-1.0.2 changed only views, analyses, tests and documents, on the same
-database. The timing models, the views check and the IR drop at full load
-were run on r10 at commit 96ac2f2 (release 1.0.1). The power check, which
-now judges all 70 token masks with four active tokens and fails at 68 of
-them, and the power table were run at commit ff7e26b (release 1.0.2, see
-Power and the release records). The tables are written by ``make power-table``, ``make
-ir-table``, ``make ir-full-load`` and ``make interface-timing``, and the
-figures here should be replaced with theirs for each new run.
+both modes and all corners. Releases 1.0.1 and 1.0.2 changed only views,
+analyses, tests and documents, on the same database. The timing models,
+the views check and the IR drop at full load were run on r10 at commit
+96ac2f2 (release 1.0.1), and the power check and the power table at commit
+ff7e26b (release 1.0.2). The tables are written by ``make power-table``,
+``make ir-table``, ``make ir-full-load`` and ``make interface-timing``, and
+the figures here should be replaced with theirs for each new run.
 
 Views
 -----
@@ -426,6 +437,20 @@ At full load the 1% share is met with only 0.013 points to spare on VSS.
 The average drop is 1.26 mV on VDD and 1.34 mV on VSS, and at the macros'
 own supply pins it is 3.4 to 5.1 mV.
 
+On r11 (release 1.1) the sign-off run measured 0.694% (4.86 mV) on VDD and
+0.729% (5.11 mV) on VSS at the sign-off workload's average power, 67.4 mW
+(48.3 mW of it the SRAMs), both worst nodes at the ``core_clk`` register
+trunk's leaf buffer ``clkbuf_leaf_32_core_clk_regs`` near (149.96, 57.0)
+um. ``make ir-full-load`` on r11 counts 76.1 mW and measures 0.987%
+(6.91 mV) on VDD and 0.997% (6.98 mV) on VSS, at the same trunk near
+(149.8, 57 to 61) um: the 1% share is met with 0.003 points to spare on
+VSS. The SRAMs draw less than on r10 because every buffer is now clocked
+only for its own accesses, and the block's standard cells more (see
+Power); the worst node moved from a buffer's clock gate to the register
+trunk. A chip grid that leaves the block less than 2% of its own must take
+this into account (``runs/r11_route/ir_table.txt`` and
+``ir_table_full_load.txt``).
+
 Clocks
 ------
 
@@ -466,6 +491,16 @@ r10 none of the 632 exceeds this at any corner. The farthest is
 ``u_weight_in.accepted``, 45.1 ps from the mean at SS, 43.7 ps at TT and
 44.5 ps at FF. The clock slew at the register clock pins is at most 50.8 ps
 at TT (at ``grad_tdata[53]``), against the sign-off limit of 60 ps.
+
+On r11 the register insertion delays are 0.386 to 0.509 ns at SS, 0.283
+to 0.377 ns at TT and 0.225 to 0.305 ns at FF for ``core_clk`` (11,519
+registers), and 0.126 to 0.136, 0.089 to 0.099 and 0.068 to 0.078 ns for
+``fabric_clk`` (157), with register means of 0.424, 0.313 and 0.250 ns
+(``core_clk``) and 0.131, 0.094 and 0.073 ns (``fabric_clk``). No port
+register of ``core_clk`` lies more than 39.7 ps from the mean at SS, 32.2
+ps at TT and 28.8 ps at FF (``u_grad_out.g_group[2].count[1]``, 629 port
+registers), and the worst clock slew at TT is 56.7 ps
+(``dhidden_write_addr[4]``), against the limits of 50 and 60 ps.
 
 The SRAM clock pins are clocked ahead of the registers on purpose, and they
 are not in the table. In r10 every one comes before the register mean at
@@ -657,10 +692,10 @@ slots and leaves lane group A off (specification, sections Token slots and
 Power plan). Power is measured as for r10 below: TT, the same windows, the
 same testbench and cases, all 70 masks with four active tokens, SRAMs
 counted as the requirement counts them. The figures in this section come
-from ``make check-power`` and ``make power-table`` on r11's routed database
-with its SPEF, taken after detailed route and before the clock and ECO
-stages (``runs/r11_route/power_drt.txt``); the final database's figures are
-in ``runs/r11_route.rst`` where they were taken.
+from ``make check-power`` and ``make power-table`` on r11's final database
+and netlist with its SPEF (``runs/r11_route/power_final.txt``). On the
+detail-routed database before the clock and ECO stages the same checks read
+within 0.013 mW of these (``runs/r11_route/power_drt.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -671,31 +706,31 @@ in ``runs/r11_route.rst`` where they were taken.
      - Change
    * - Full load
      - 23.573
-     - 24.149
-     - +0.576 (+2.4%)
+     - 24.162
+     - +0.589 (+2.5%)
    * - Worst mask
      - 15.357 (0x1E, 65.1%)
-     - 14.233 (0xAC, 58.9%)
-     - -1.124
+     - 14.246 (0xAC, 59.0%)
+     - -1.111
    * - Best mask
      - 13.785 (0xF0, 58.5%)
-     - 14.005 (0x74, 58.0%)
-     - +0.220
+     - 14.017 (0x74, 58.0%)
+     - +0.232
    * - Idle
      - 2.248 (9.5%)
-     - 2.371 (9.8%)
-     - +0.123
+     - 2.377 (9.8%)
+     - +0.129
 
-Every one of the 70 masks now lies between 58.0% and 58.9% of full load,
+Every one of the 70 masks now lies between 58.0% and 59.0% of full load,
 within the limit of 60%, and idle at 9.8% within 15%. By class of split
 between lane groups A and B: 4-0 58.4%, 3-1 58.2% to 58.8%, 2-2 58.1% to
-58.9%, 1-3 58.0% to 58.6%, 0-4 58.1%; the table of ``make power-table``
+59.0%, 1-3 58.0% to 58.6%, 0-4 58.2%; the table of ``make power-table``
 gives each mask. Since every mask runs in lane group B's four slots, the
 split no longer sets the cost; what is left is the number of token pairs
 that the dHidden phase touches and the data.
 
-Full load rose by 0.576 mW, over the release plan's bound of 2% (24.04 mW)
-by 0.109 mW. By unit, r10 against r11 at full load and at each release's
+Full load rose by 0.589 mW, over the release plan's bound of 2% (24.04 mW)
+by 0.122 mW. By unit, r10 against r11 at full load and at each release's
 worst mask:
 
 .. list-table::
@@ -708,24 +743,24 @@ worst mask:
      - Worst mask r11 (0xAC)
    * - Dot-product array ``u_dot``
      - 8.283
-     - 8.346
+     - 8.345
      - 4.550
      - 4.666
    * - Lane group A
      - 2.877
-     - 2.982
+     - 2.981
      - 2.536
      - 0.059
    * - Lane group B
      - 2.977
      - 3.019
      - 1.109
-     - 3.107
+     - 3.106
    * - Output stage ``u_grad_out``
      - 1.229
-     - 1.465
+     - 1.467
      - 1.140
-     - 1.091
+     - 1.093
    * - Staging and stream logic
      - 1.195
      - 1.463
@@ -743,21 +778,21 @@ worst mask:
      - 0.552
    * - Clock tree and clock gates
      - 6.274
-     - 6.135
+     - 6.147
      - 4.518
-     - 4.144
+     - 4.157
 
-The rise at full load is in three units. The output stage (+0.236 mW) now
+The rise at full load is in three units. The output stage (+0.238 mW) now
 holds each group's word in hold registers with operand selects and keeps a
 first-sum register for compacted tiles, whose inputs toggle at full load
 with its clock off. The dHidden buffers' wrappers (+0.245 mW) and lane
-group A (+0.105 mW) have logic that compaction changed only in the write
+group A (+0.104 mW) have logic that compaction changed only in the write
 path and the slot map; their rise was not traced further. The clock tree
-fell by 0.139 mW: the output stage's gates by 0.113 mW, since its 17
+fell by 0.127 mW: the output stage's gates by 0.110 mW, since its 17
 shifting word registers left the adder's clock, and the dot-product gates
-by 0.138 mW, while the ungated trunk rose by 0.095 mW (306 registers
+by 0.138 mW, while the ungated trunk rose by 0.101 mW (306 registers
 against 297). At the worst mask lane group A falls from 2.536 to 0.059
-mW and the clock tree from 4.518 to 4.144 mW.
+mW and the clock tree from 4.518 to 4.157 mW.
 
 The clock tree by gate, at full load and at each release's worst mask:
 
@@ -771,9 +806,9 @@ The clock tree by gate, at full load and at each release's worst mask:
      - Worst r11 (0xAC)
    * - ``core_clk`` trunk (ungated)
      - 1.467
-     - 1.562
+     - 1.568
      - 1.467
-     - 1.562
+     - 1.568
    * - Lane group A region and lane clock
      - 0.851
      - 0.859
@@ -781,14 +816,14 @@ The clock tree by gate, at full load and at each release's worst mask:
      - 0.003
    * - Lane group B region and lane clock
      - 0.947
-     - 0.957
+     - 0.961
      - 0.452
-     - 0.957
+     - 0.961
    * - Output stage's gates (r11: 26, with the hold and first-sum gates)
      - 0.347
-     - 0.234
+     - 0.237
      - 0.347
-     - 0.245
+     - 0.248
    * - Dot-product region, its seven gates and six macro clocks
      - 2.184
      - 2.046

@@ -48,8 +48,12 @@ followed the stream handshakes, because a hidden word was written a cycle
 after its handshake (``u_hidden_buf3``, 1,162 ns), and it passes in every
 run of both testbenches on RTL 0575490 and on d24a114. The current RTL's
 output stage is 0575490's again (d24a114 moved group A's hold registers
-onto the adder's gate, and that was taken back for its power), so its
-figures are 0575490's until the sign-off run of the release gives its own.
+onto the adder's gate, and that was taken back for its power). The
+sign-off run of release 1.1 on RTL 950ecbe (layout r11) passed bench (16 of
+16 items, both testbenches), coverage (99.7% of lines, 98.7% of branches)
+and mutants (29 of 30 and 17 of 20), the same figures as on 0575490, and
+``make bench-masks`` passed all 70 masks. Its four survivors are mutants
+26, 96, 97 and 106 of the table below.
 
 With the extra bench, the mutants of the sign-off run on RTL 0575490, and
 again on d24a114, were

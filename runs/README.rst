@@ -374,16 +374,16 @@ r10 are on the 1.6:1 outline, the runs before them on 1.78:1.
      - n/a
    * - r11, third build
      - 950ecbe
-     - detailed route; the ``clock_split`` route stalled and was stopped
-     - +3.2 at global route; -9.3 on the routed database (SPEF, SS)
-     - n/a
-     - +5.1 ps at global route
+     - final, after ``clock_split``, ``clock_eco``, ``eco`` and
+       ``shift_eco`` (release 1.1)
+     - +1.41
      - 0
-     - 0 router violations after detailed route; ``clock_split``'s retry
-       stalled at 1,047
-     - n/a
-     - n/a
-     - n/a
+     - +3.4 ps (all modes and corners)
+     - 0
+     - 0 router violations, DRC pass; SIGNOFF PASS
+     - 92,846 placed
+     - 12,992
+     - 56.6%
 
 RTL freeze
 ----------
@@ -485,8 +485,11 @@ Records
   the second build (d24a114) met global route but failed the power gate.
 - ``r11_route.rst``: the third build, with the hold gate hung beside the
   first-sum gate: power gate passed, timing met at global route, detailed
-  route clean, the power check passing at all 70 masks on the routed
-  database, and ``clock_split``'s route stalled and stopped.
+  route clean, the power check passing at all 70 masks; the clock split
+  routed once the clock nets' non-default rule was lifted for ECO routes,
+  the ECO closed timing, ``shift_eco`` closed the shift hold that the first
+  sign-off run found, and the sign-off run gave SIGNOFF PASS with nothing
+  pending (release 1.1).
 - ``release-1.0.rst``: the release run of 1.0, its times and figures.
 - ``release-1.0.1.rst``: release 1.0.1 on r10's layout, with early timing
   models, half-load power at five token masks (the three with two active

@@ -33,13 +33,80 @@ What changed
        access finds its clock on.
    * - Flow
      - ``hold_split`` and ``hold_repair`` after global route; ``tree_fix``
-       hangs the group A hold gate beside the first-sum gate (clock peer).
+       hangs the group A hold gate beside the first-sum gate (clock peer);
+       ``route_eco`` lifts the clock nets' non-default rule for an ECO's
+       detailed route and puts it back after it, so that the clock split
+       and the ECO route only what they changed; a new stage,
+       ``shift_eco``, judges shift-mode hold behind the input ports with
+       the fast corner alone and the mean clock arrival that sign-off
+       takes, and routes the buffers that it adds.
    * - Tools
      - ``make power-estimate`` and ``make power-estimate-gate`` judge an
        RTL change after the clock tree, before routing; ``make
        gate-enable-timing``, ``make rmw-timing`` and ``make gate-arrivals``
        report the clock-gate enables, the read-modify-write paths with their
-       common-path credit, and the output stage's clock arrivals.
+       common-path credit, and the output stage's clock arrivals. The
+       clock-gate report times the input ports from the built tree.
    * - Constraints
      - The comment on the port budgets says that they count from the mean
        clock arrival over all registers. No constraint changed.
+
+Layout and how it was built
+---------------------------
+
+r11 (``runs/r11_route.rst``) was built by ``make gds`` from synthesis in an
+empty build folder, with ``THREADS=8`` and ``DRT_THREADS=12``, up to
+detailed route at the flow of ee5bfd1, and finished from that build
+folder's ``drt`` database at commits 8ba0fe6 (ECO routes with the clock
+nets' non-default rule lifted) and 6501418 (``shift_eco``). Neither
+changed an input of a stage up to ``drt``, so ``make gds`` at this
+release's commit rebuilds the same stages from an empty folder. The
+release commands, from a clean checkout of the release commit::
+
+   make gds
+   make signoff SIGNOFF_FLAGS=--release
+   make power-table ir-table ir-full-load interface-timing hold-buffers
+
+Sign-off
+--------
+
+``signoff run signoff/issime_fce.toml -j 8 --record`` on the final
+database at d923351, with an empty pending list
+(``r11_route/signoff_record.txt``):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 954 s
+   PASS  clocks       16 of 16 items passed, 1772 s
+   PASS  mutants      2 of 2 items passed, 1486 s
+   PASS  drc          3 of 3 items passed, 1432 s
+   SIGNOFF PASS issime_fce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The first such run on the ECO's database, before ``shift_eco`` existed,
+failed only ``slack``: shift-mode hold from ``scan_in[3]`` at -6.1 ps at
+TT and -13.1 ps at FF (``scan_in[5]`` and ``[6]`` short at FF too). Its
+cause and the stage that closed it are in ``doc/flow.rst`` and
+``r11_route.rst``.
+
+``make signoff SIGNOFF_FLAGS=--release`` on r11's build folder started at
+03:41 UTC at d923351 (only documents changed after it). It started no
+stage, since every stage record matched. The sign-off command gave:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS issime_fce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the views and own checks:
+
+.. code-block:: text
+
+   compare_sdc_views: PASS, 6 modes and corners agree within 0.01 ps
+   views: 694 signal pins and 2 supply pins alike in the LEF, 6 models (late and early at ss, tt, ff),
+   the netlist, 6 SDC views and the interface specification; ... 552 port arcs within 0.001 ps ...
+   check_utilization: PASS, utilization 56.6 % of the L, every instance inside it, in build/issime_fce/final.odb
+   check_vt: PASS, SLVT 11.1% of 92846 cells (at most 35%) in build/issime_fce/final.odb
+   check_port_clocks: PASS at SS, every port register core_clk within +-50.0 ps, fabric_clk within +-125.0 ps of both means in build/issime_fce/final.odb
+   PASS scan shift: 9 chains, 11666 scan flops (117 s)
+   PASS reset X: 6 control outputs known and idle after reset (38 s)
+   bench-masks: 70 of 70 half-load runs passed
