@@ -110,3 +110,72 @@ and the views and own checks:
    PASS scan shift: 9 chains, 11666 scan flops (117 s)
    PASS reset X: 6 control outputs known and idle after reset (38 s)
    bench-masks: 70 of 70 half-load runs passed
+   worst half load        14.246 mW   59.0% of full load (limit 60%) at mask 0xAC (half_ac)
+   best half load         14.017 mW   58.0% of full load (limit 60%) at mask 0x74 (half_74)
+   idle                     2.377 mW    9.8% of full load (limit 15%)
+   POWER CHECK PASS
+   make signoff: every step passed
+
+The port clock check passed at TT and FF in the same words. The run ended
+at 04:50 UTC (70 min).
+
+Before and after
+----------------
+
+r10 is release 1.0.2's layout (its sign-off run and its power check at
+0fd1f44); r11 is this release's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r10 (1.0.2)
+     - r11 (1.1)
+   * - Half load, worst of 70 masks
+     - 65.1% (0x1E), 68 masks over 60%
+     - 59.0% (0xAC), none over
+   * - Half load, best
+     - 58.5% (0xF0)
+     - 58.0% (0x74)
+   * - Idle
+     - 9.5%
+     - 9.8%
+   * - Full load, standard cells at TT
+     - 23.573 mW
+     - 24.162 mW (plan: at most 24.04)
+   * - Clock tree at full load and at the worst mask
+     - 6.274 and 4.518 mW
+     - 6.147 and 4.157 mW
+   * - Setup at SS
+     - +1.65 ps
+     - +1.41 ps
+   * - Hold (worst corner, FF)
+     - +1.0 ps
+     - +3.4 ps
+   * - IR drop at full load, VDD and VSS
+     - 0.926% and 0.987%
+     - 0.987% and 0.997%
+   * - Hold buffers, behind the data inputs
+     - 2,076, 1,341
+     - 2,172, 877
+   * - Cells at synthesis, SLVT share
+     - 83,179, 10.9%
+     - 86,272, 11.1%
+   * - Utilization of the L
+     - 55.6%
+     - 56.6%
+
+The power table by unit and by clock gate, and every mask by class, is in
+the integration notes (section Power) and ``r11_route/power_final.txt``.
+
+Open in this release
+--------------------
+
+- Full-load standard-cell power is 0.122 mW over the release plan's bound
+  of r10 plus 2%. The specification sets no full-load limit; the rise by
+  unit is in the integration notes. The dHidden buffers' wrappers' and
+  lane group A's part (+0.349 mW together) was not traced to cells.
+- Margins stay thin: setup +1.41 ps, half load 59.0% against 60%, full-load
+  IR 0.997% of the 1% share.
+- The integration notes' sections other than IR drop, clocks and power keep
+  r10's figures; r11's tables are in ``r11_route/``.
