@@ -179,3 +179,11 @@ Open in this release
   IR 0.997% of the 1% share.
 - The integration notes' sections other than IR drop, clocks and power keep
   r10's figures; r11's tables are in ``r11_route/``.
+
+CI
+--
+
+``.ci/run``, the README's test command, passed from a fresh clone of
+efe9dcd, which holds the release and its record, with an empty HOME and
+build folder, in 707 s (11 min 47 s), ``bench-masks: 70 of 70 half-load
+runs passed`` among its checks.
