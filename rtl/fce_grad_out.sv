@@ -145,10 +145,11 @@ module fce_grad_out
 
   // First sum of a split compacted tile
   // Lane group B forms group A's tokens' sum first and hands it over
-  // 2 x split_terms edges before its own, while the last word's group A
-  // elements are still being added. It waits in a register of its own for
-  // the usual take.
+  // split_terms x 16/LANES edges before its own (a term takes 16/LANES
+  // edges), while the last word's group A elements are still being added.
+  // It waits in a register of its own for the usual take.
   localparam int FIRST_LATEST = TAKE_B_STAGE - 2;
+  localparam int TERM_EDGES = 16 / LANES;
 
   logic         first_enable;
   logic         first_clk;
@@ -157,9 +158,9 @@ module fce_grad_out
 
   always_comb begin
     case (split_terms)
-      2'd1: first_soon = word_marker[FIRST_LATEST - 1];
-      2'd2: first_soon = word_marker[FIRST_LATEST - 3];
-      default: first_soon = word_marker[FIRST_LATEST - 5];
+      2'd1: first_soon = word_marker[FIRST_LATEST + 1 - TERM_EDGES];
+      2'd2: first_soon = word_marker[FIRST_LATEST + 1 - 2 * TERM_EDGES];
+      default: first_soon = word_marker[FIRST_LATEST + 1 - 3 * TERM_EDGES];
     endcase
   end
 
