@@ -35,7 +35,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# port budgets: delay outside the block, from the mean clock arrival at the port registers
+# port budgets: delay outside the block, from the mean clock arrival over all registers of the clock
 [[timing.port]]
 name = "weight_*"
 modes = ["func"]
