@@ -12,7 +12,7 @@ Ports
 
 Every input is registered first and every output comes straight from a
 register. Budgets are the delay outside the block, counted from the mean clock
-arrival at the port registers.
+arrival over all registers of the clock.
 
 .. list-table::
    :header-rows: 1
@@ -234,18 +234,27 @@ Access rules:
   in the second, so a read that follows a write to the same register returns
   the new value.
 - An ERROR response takes two cycles, as AHB-Lite requires, and changes no
-  register. It is given for an address above 0x1C, an ``ahb_hsize`` other than
+  register. It follows the wait state, so such a transfer has three
+  data-phase cycles: OKAY with ``ahb_hreadyout`` low, then ERROR with
+  ``ahb_hreadyout`` low, then ERROR with ``ahb_hreadyout`` high. It is given
+  for an address above 0x1C, an ``ahb_hsize`` other than
   word (2), an address that is not word aligned, a write to ``STATUS`` or
   ``INFO``, a write of an illegal value to ``HIDDEN_SIZE`` or ``VOCAB_COUNT``,
   and any configuration write while ``BUSY`` is set.
 - A write of ``START`` = 1 while ``BUSY`` is clear sets ``BUSY`` and clears
   ``DONE``, ``ABORTED`` and ``FRAME_ERROR`` at the end of its data phase, so a
-  read of ``STATUS`` in the next transfer returns ``BUSY``. A write of
-  ``START`` while ``BUSY`` is set is ignored with an OKAY response, and so is
+  read of ``STATUS`` in the next transfer returns ``BUSY``. The tile begins
+  within 40 ``core_clk`` cycles plus 12 ``fabric_clk`` cycles of the
+  ``START`` write, or of the core's return to idle where the ``START`` waits
+  for it. At the rated clocks with the core idle this is 12 to 13
+  ``core_clk`` cycles. ``hidden_tready`` and ``weight_tready`` rise at the
+  same edge. A write of ``START`` while ``BUSY`` is set is ignored with an OKAY response, and so is
   a write of ``CTRL`` with bit 0 clear.
 - ``BUSY`` clears when the tile is complete, with ``DONE`` set, or when the
   tile is lost to a reset, with ``ABORTED`` set. A tile is complete when its
-  last gradient beat and all its loss words have been taken.
+  last gradient beat and all its loss words have been taken. ``BUSY`` clears
+  with ``DONE`` within 6 ``core_clk`` cycles plus 5 ``fabric_clk`` cycles of
+  completion (18.5 ns at the rated clocks).
 - ``FRAME_ERROR`` is set at completion when some ``weight_tlast`` or
   ``hidden_tlast`` of the tile did not match the expected position. The block
   counts beats and does not resynchronize on ``tlast``.
@@ -319,19 +328,30 @@ Core reset alone
    ``core_rst_n`` falls, ``weight_tready``, ``hidden_tready``, ``grad_tvalid``
    and ``loss_valid`` fall, and queued beats are discarded. A beat can still
    move at an earlier edge. The register file sets ``ABORTED`` and clears
-   ``BUSY`` within 10 ``fabric_clk`` cycles of the reset's assertion, and the
-   configuration registers keep their values. After the reset the core is
-   idle and a new ``START`` runs a full tile. A ``START`` written while the
-   core is still in reset sets ``BUSY`` and runs once the core is out of
-   reset.
+   ``BUSY`` within 5 ``core_clk`` cycles plus 6 ``fabric_clk`` cycles of the
+   reset's assertion (under 10 ``fabric_clk`` cycles at the rated clocks),
+   and the configuration registers keep their values. With no tile running,
+   a core reset leaves ``STATUS`` unchanged. After the reset the core is idle
+   and a new ``START`` runs a full tile. A ``START`` written while the core is
+   still in reset sets ``BUSY`` and runs once the core is out of reset.
+
+   A core reset that meets a completion (the last beat taken, ``DONE`` not
+   yet set) ends the tile with either ``DONE`` or ``ABORTED``, never both.
+   The block reports ``ABORTED`` for a reset up to about 7 ``core_clk``
+   cycles after the last beat, and ``DONE`` after that. A ``START`` written
+   before ``core_rst_n`` falls, whose tile has not yet begun, either runs
+   after the reset or ends with ``ABORTED``.
 
 Fabric reset alone
    The registers return to their reset values and ``BUSY`` clears. A running
    tile is aborted: the core stops taking beats, stops producing new ones,
    keeps a beat that is already on offer until it is taken, and discards the
-   rest. A new ``START`` sets ``BUSY`` at once, but the tile begins only when
-   the core reports that it is idle, so the old tile's completion can never
-   end the new one.
+   rest. From 5 ``fabric_clk`` cycles plus 6 ``core_clk`` cycles after
+   ``fabric_rst_n`` falls, the core takes no beat and offers no new one. A
+   new ``START`` sets ``BUSY`` at once, but the tile begins only when the core
+   reports that it is idle, so the old tile's completion can never end the
+   new one. The core reports idle only once a kept beat has been taken or a
+   core reset has discarded it, so the next tile waits for the sink.
 
 AHB-Lite during a fabric reset
    An address phase taken while the register file is in reset (possible when
@@ -339,10 +359,14 @@ AHB-Lite during a fabric reset
    registers that the reset does not clear. Its data phase is held with
    ``ahb_hreadyout`` low until the reset ends, and the access is then
    performed as usual. So an access in the first cycle after ``fabric_rst_n``
-   rises completes normally, a few wait states later. Without such a transfer
-   ``ahb_hreadyout`` stays high during reset. Note that a master must not
-   wait on this block for its own reset to end, since the held data phase
-   keeps ``ahb_hready`` low for the rest of the bus.
+   rises completes normally, with at most four wait states (three in
+   simulation, for the two synchronizer flops and the reset register).
+   Without such a transfer ``ahb_hreadyout`` stays high during reset. An
+   address phase taken at the first or second ``fabric_clk`` edge after
+   ``fabric_rst_n`` falls either completes at once, a write then being undone
+   by the reset, or is held and performed after the reset. Note that a
+   master must not wait on this block for its own reset to end, since the
+   held data phase keeps ``ahb_hready`` low for the rest of the bus.
 
 Stream partners after a reset
    The block counts beats and does not resynchronize on ``tlast``. A reset or

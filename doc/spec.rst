@@ -292,12 +292,16 @@ period the sequencer reads the slot's W words in W cycles and then waits. The
 floor of 64 gives the iterative statistics and gradient units time to finish
 a slot before the next one arrives. In the dHidden phase, pair period p
 serves slots p and p + 4, so slot p has its dHidden period in pair period
-p mod 4, and a slot's gradient is ready when its dHidden period starts. The
-periods belong to slots, not tokens, so the row time does not depend on the
-mask or the slot map. Summed over both passes it is
+p mod 4. The periods belong to slots, not tokens, so the row time does not
+depend on the mask or the slot map. Summed over both passes it is
 16 L + 128 W / LANES cycles. At H = 1,024 (W = 128, L = 128) this is 4,096
-cycles with 8 lanes and 6,144 with 4. Below H = 512 the dHidden phase can
-also wait a few cycles for a slot's gradient.
+cycles with 8 lanes and 6,144 with 4.
+
+At every legal H a slot's gradient is ready when its dHidden period starts,
+so the row time is exact. With the Pipeline figures below, the gradient of
+slot p + 4 is ready (p + 4) L + W + 70 cycles into the pass-2 row, and pair
+period p starts at 8 L + 16 p W / LANES. The closest case is H = 64 with
+8 lanes, where the last pair's gradient is ready more than 30 cycles early.
 
 Note that pairing active tokens instead of slots would break this. With mask
 0x87 at H = 1,024, tokens 0 and 7 in the first dHidden period would need
@@ -399,10 +403,11 @@ The sequencer stops issuing in three cases:
   drain operation will produce. Each issued beat takes a credit, and a credit
   returns when its beat leaves on the stream, so the queue never overflows.
 - In the dHidden phase, the gradient of the next slot pair is not ready yet.
-  At H of 512 and above this never happens. The wait ends only in a cycle
-  that keeps the dHidden reads on their slot of 16/LANES cycles, because a
-  read issued one cycle off would meet a write of the previous pair on the
-  same single-port buffer.
+  At every legal H the gradients are ready in time (see Schedule and
+  throughput), so this case does not arise. Were it to arise, the wait would
+  end only in a cycle that keeps the dHidden reads on their slot of 16/LANES
+  cycles, because a read issued one cycle off would meet a write of the
+  previous pair on the same single-port buffer.
 
 Weight buffers
 ~~~~~~~~~~~~~~
@@ -504,7 +509,7 @@ operation:
   and 1 may already arrive.
 - The gradient queue holds 4 beats, and the sequencer holds one credit per
   entry. dWeight beats leave one every 64/LANES cycles, and the dHidden drain
-  sends 4 beats every 9 cycles. The loss queue holds 8 words.
+  sends 4 beats every 11 cycles. The loss queue holds 8 words.
 - An abort stops issue at once. Work already issued completes, the queues
   keep only the beat on offer, and the core reports quiet 72 cycles after its
   units are idle.

@@ -162,9 +162,7 @@ while {[gets $input text] >= 0} {
   } elseif {[regexp $arrival_line $text -> variable]} {
     lappend variables $variable
   } elseif {[regexp {^\s*#.*mean clock arrival} $text]} {
-    # The constraints label this section with the port registers' mean, but
-    # the reference is the mean over all registers, so the view writes its
-    # own label at the source line.
+    # The view writes its own label at the source line.
   } else {
     lappend body $text
   }
