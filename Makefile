@@ -367,9 +367,9 @@ ci-flow: stitch
 clean:
 	rm -rf $(BUILD_DIR)
 
-# CI: model tests, then the function checks and the RTL runs of the
-# half-load masks beside the flow to stitched chains and the early sign-off
-# of that database
+# CI: model tests, then the function checks, the RTL runs of the half-load
+# masks and the 4-lane compaction runs beside the flow to stitched chains
+# and the early sign-off of that database
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_JOBS ?= 6
@@ -388,11 +388,13 @@ ci: test-model
 	@mkdir -p build
 	@$(MAKE) --no-print-directory ci-function > build/ci_function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory bench-masks > build/ci_bench_masks.log 2>&1 & masks=$$!; \
+	$(MAKE) --no-print-directory bench-lanes > build/ci_bench_lanes.log 2>&1 & lanes=$$!; \
 	flow=0; $(MAKE) --no-print-directory ci-early || flow=$$?; \
 	function_status=0; wait $$function || function_status=$$?; \
 	masks_status=0; wait $$masks || masks_status=$$?; \
-	cat build/ci_function.log build/ci_bench_masks.log; \
-	test $$flow -eq 0 -a $$function_status -eq 0 -a $$masks_status -eq 0
+	lanes_status=0; wait $$lanes || lanes_status=$$?; \
+	cat build/ci_function.log build/ci_bench_masks.log build/ci_bench_lanes.log; \
+	test $$flow -eq 0 -a $$function_status -eq 0 -a $$masks_status -eq 0 -a $$lanes_status -eq 0
 
 # Own checks on the final layout and netlist
 -include $(wildcard mk/*.mk)
@@ -404,7 +406,7 @@ SIGNOFF_JOBS ?= 8
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-OWN_CHECKS := check-utilization check-vt check-port-clocks check-scan check-reset-x bench-masks check-power
+OWN_CHECKS := check-utilization check-vt check-port-clocks check-scan check-reset-x bench-masks bench-lanes check-power
 
 .PHONY: signoff signoff-run
 signoff-run: $(BUILD_DIR)/final.gds

@@ -33,13 +33,16 @@ testbench and its cases are frozen as they were at release 1.0.2, and the
 change passes them unchanged: the twelve runs, and the 70 masks of
 ``make bench-masks``, all with ``row_cycles`` 4,096. A second testbench,
 ``tb/compact/issime_fce_compact_tb.sv``, covers what compaction adds. The
-sign-off command runs it as an extra bench of the same top, with ten runs:
-compacted tiles of every split at H = 64 and at H = 1,024 with the row time
-of full load, one to three and five to seven active tokens, inactivity by
-ignore index, back-to-back tiles that compact differently, core reset in a
-freeze with a compacted mask, and gaps in the hidden stream around the
-target beats. Its runs, its cases and the broken RTL copies that each run was
-seen to fail on are listed in ``tb/compact/README.rst``.
+sign-off command runs it as an extra bench of the same top, with eleven
+runs: compacted tiles of every split at H = 64 and at H = 1,024 with the row
+time of full load, one to three and five to seven active tokens, inactivity
+by ignore index, back-to-back tiles that compact differently, core reset in
+a freeze with a compacted mask, gaps in the hidden stream around the target
+beats, and every compacted tile with tokens in both token groups at H = 64.
+Its runs, its cases and the broken RTL copies that each run was seen to fail
+on are listed in ``tb/compact/README.rst``. The sign-off command builds it at
+8 lanes, and ``make bench-lanes`` builds it at 4 lanes and runs its
+compaction runs there, which must give the same bits.
 
 Every weight and hidden buffer wrapper asserts, on the ungated clock, that
 each read or write finds its clock enable on. The assertion failed in the

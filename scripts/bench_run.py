@@ -19,7 +19,8 @@ def judge(args):
         return f"no bench binary {args.binary}"
     log = Path(args.log)
     log.parent.mkdir(parents=True, exist_ok=True)
-    command = [str(binary), f"+test={args.test}", f"+period_ns={args.period_ns}"]
+    seed = [] if args.seed is None else [f"+seed={args.seed}"]
+    command = [str(binary), f"+test={args.test}", *seed, f"+period_ns={args.period_ns}"]
     try:
         with open(log, "w") as stream:
             result = subprocess.run(command, cwd=args.root, stdout=stream, stderr=subprocess.STDOUT,
@@ -44,19 +45,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--binary", required=True)
     parser.add_argument("--test", required=True, help="value of +test")
+    parser.add_argument("--seed", type=int, help="value of +seed, else the bench's default")
     parser.add_argument("--log", required=True)
     parser.add_argument("--root", default=".", help="folder the bench runs from, which holds tests/cases")
     parser.add_argument("--period-ns", default="1", help="core_clk period, as design.json gives it")
     parser.add_argument("--timeout", type=int, default=120, help="seconds")
     args = parser.parse_args()
 
+    name = args.test if args.seed is None else f"{args.test} +seed={args.seed}"
     start = time.monotonic()
     problem = judge(args)
     seconds = time.monotonic() - start
     if problem:
-        print(f"bench_run: {args.test} FAIL after {seconds:.1f} s: {problem} (log {args.log})")
+        print(f"bench_run: {name} FAIL after {seconds:.1f} s: {problem} (log {args.log})")
         return 1
-    print(f"bench_run: {args.test} BENCH PASS in {seconds:.1f} s")
+    print(f"bench_run: {name} BENCH PASS in {seconds:.1f} s")
     return 0
 
 

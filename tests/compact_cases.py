@@ -37,15 +37,19 @@ def scaled_rows(rng, count, H, sigma, low, high):
             for _ in range(count)]
 
 
-def small_operands():
-    rng = random.Random(7001)
+def small_operands_of(seed, V, far_token, far_target):
+    # H = 64, with one token's target outside the vocabulary
+    rng = random.Random(seed)
     H = 64
-    V = 3
     targets = [rng.randrange(V) for _ in range(8)]
-    targets[6] = V + 5
+    targets[far_token] = V + far_target
     hidden = scaled_rows(rng, 8, H, 1.0, -6, 2)
     weights = scaled_rows(rng, V, H, 0.05, -2, 2)
     return H, V, targets, hidden, weights
+
+
+def small_operands():
+    return small_operands_of(7001, 3, 6, 5)
 
 
 def small_cases():
@@ -122,11 +126,55 @@ def wide_cases():
     return size
 
 
+def split_masks():
+    # two to four active tokens with at least one in each token group
+    return [mask for mask in range(256)
+            if 2 <= bin(mask).count("1") <= 4 and mask & 0x0F and mask & 0xF0]
+
+
+def split_operands():
+    return small_operands_of(7004, 2, 5, 3)
+
+
+def split_cases():
+    H, V, targets, hidden, weights = split_operands()
+    scale = 0x3FC90FDB
+    size = write("compact_split", H, V, 0xFF, NO_IGNORE, scale, targets, hidden, weights)
+    for mask in split_masks():
+        size += write(f"compact_split_{mask:02x}", H, V, mask, NO_IGNORE, scale, targets, hidden, weights,
+                      operands="compact_split")
+
+    # Tiles of both token groups whose activity the targets set. Each plan
+    # gives the mask, the ignore index, the tokens on it, the targets of some
+    # other tokens and the active tokens that must result.
+    plans = {
+        "compact_split_ignore_1_1": (0xFF, IGNORE, (1, 2, 3, 5, 6, 7), {}, 0x11),
+        "compact_split_ignore_3_1": (0xFF, IGNORE, (3, 5, 6, 7), {}, 0x17),
+        "compact_split_ignore_2_2": (0xFF, IGNORE, (0, 3, 4, 7), {}, 0x66),
+        # mask 0x3E with two of its tokens ignored
+        "compact_split_ignore_1_2": (0x3E, IGNORE, (2, 3), {}, 0x32),
+        # an ignore index inside 0 to V-1
+        "compact_split_ignore_row": (0xFF, 1, (0, 2, 3, 4, 6), {1: 0, 5: 1 << 20, 7: 0}, 0xA2),
+    }
+    for name, (mask, ignore_index, ignored, others, expected) in plans.items():
+        case_targets = list(targets)
+        for token in ignored:
+            case_targets[token] = ignore_index
+        for token, target in others.items():
+            case_targets[token] = target
+        active = sum(fce.is_active(t, mask, ignore_index, case_targets) << t for t in range(8))
+        if active != expected:
+            raise ValueError(f"{name}: active tokens 0x{active:02x}, planned 0x{expected:02x}")
+        size += write(name, H, V, mask, ignore_index, scale, case_targets, hidden, weights)
+    return size
+
+
 def main():
     size = small_cases()
     size += other_cases()
     size += ignore_cases()
     size += wide_cases()
+    size += split_cases()
     print(f"total bytes={size}")
 
 

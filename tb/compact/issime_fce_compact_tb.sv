@@ -1,6 +1,8 @@
 // Token compaction testbench of issime_fce
 
-module issime_fce_compact_tb;
+module issime_fce_compact_tb #(
+  parameter int LANES = 8
+);
 
   // register map
   localparam logic [7:0] ADDR_CTRL = 8'h00;
@@ -16,7 +18,6 @@ module issime_fce_compact_tb;
   localparam logic [31:0] STATUS_DONE = 32'h2;
   localparam logic [31:0] STATUS_ABORTED = 32'h4;
 
-  localparam int LANES = 8;
   localparam int MAX_WORDS = 128;
   localparam int MAX_HIDDEN_BEATS = 2 + 8 * MAX_WORDS;
   localparam int MAX_WEIGHT_BEATS = 1024;
@@ -90,7 +91,9 @@ module issime_fce_compact_tb;
 
   assign ahb_hready = data_phase_select ? ahb_hreadyout : 1'b1;
 
-  issime_fce dut (
+  issime_fce #(
+    .LANES(LANES)
+  ) dut (
     .core_clk,
     .core_rst_n,
     .fabric_clk,
@@ -879,6 +882,28 @@ module issime_fce_compact_tb;
     end
   endtask
 
+  // Every compacted tile with active tokens in both token groups, first by
+  // mask and then by ignored targets
+  task automatic test_both_groups();
+    string names [5] = '{"compact_split_ignore_1_1", "compact_split_ignore_3_1", "compact_split_ignore_2_2",
+                         "compact_split_ignore_1_2", "compact_split_ignore_row"};
+    logic [7:0] mask;
+    int tiles;
+    clean_streams();
+    run_tile("compact_split");
+    tiles = 0;
+    for (int value = 1; value < 256; value++) begin
+      mask = 8'(value);
+      if ($countones(mask) >= 2 && $countones(mask) <= 4 && mask[3:0] != 0 && mask[7:4] != 0) begin
+        run_tile($sformatf("compact_split_%02x", mask));
+        tiles++;
+      end
+    end
+    foreach (names[i])
+      run_tile(names[i]);
+    $display("%0.3f ns: %0d masks and %0d ignore index tiles", $realtime, tiles, $size(names));
+  endtask
+
   task automatic expect_aborted(input realtime fall_time);
     logic [31:0] status;
     while ($realtime < fall_time + 8 * fabric_period)
@@ -1079,6 +1104,7 @@ module issime_fce_compact_tb;
       "sequence": test_sequence();
       "core_reset": test_core_reset();
       "gaps": test_gaps();
+      "both_groups": test_both_groups();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     end_run();
