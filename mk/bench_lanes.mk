@@ -14,6 +14,8 @@ BENCH_LANES_FILES = $(shell $(PYTHON) -c 'import sys, tomllib; \
   print(" ".join(name for bench in benches if bench["top"] == sys.argv[2] for name in bench["files"]))' \
   $(SIGNOFF_CONFIG) $(BENCH_LANES_TOP))
 BENCH_LANES_RTL_FILES = $(patsubst rtl/%,$(BENCH_LANES_RTL)/%,$(RTL_FILES))
+# The build's own copy of the RTL, with the top's LANES set
+BENCH_LANES_COPY = $(addprefix $(BENCH_LANES_DIR)/rtl/,$(notdir $(RTL_FILES)))
 BENCH_LANES_KIT_CELLS = $(sort $(shell grep -ohE '\b\w+_ASAP7_75t_(R|L|SL)\b' $(BENCH_LANES_RTL_FILES)))
 
 .PHONY: bench-lanes
@@ -29,13 +31,18 @@ $(BENCH_LANES_DIR)/bench.inputs: FORCE
 
 $(BENCH_LANES_BIN): $(BENCH_LANES_DIR)/bench.inputs
 	@echo "== bench-lanes: Verilator build at LANES = $(BENCH_LANES_COUNT) from $(BENCH_LANES_RTL)"
-	@rm -rf $(BENCH_LANES_DIR)/obj
+	@rm -rf $(BENCH_LANES_DIR)/obj $(BENCH_LANES_DIR)/rtl
+	@mkdir -p $(BENCH_LANES_DIR)/rtl
+	cp $(BENCH_LANES_RTL_FILES) $(BENCH_LANES_DIR)/rtl/
+	sed -i -E 's/^( *parameter int LANES = )[0-9]+$$/\1$(BENCH_LANES_COUNT)/' $(BENCH_LANES_DIR)/rtl/$(DESIGN).sv
+	@grep -qE '^ *parameter int LANES = $(BENCH_LANES_COUNT)$$' $(BENCH_LANES_DIR)/rtl/$(DESIGN).sv \
+	  || { echo "bench-lanes: no LANES parameter set in the copy of $(DESIGN).sv"; exit 1; }
 	$(PYTHON) scripts/cell_models.py --kit $(BENCH_CELL_KIT) $(addprefix --cell ,$(BENCH_LANES_KIT_CELLS)) \
 	  --output $(BENCH_LANES_DIR)/cells.v
 	@start=$$(date +%s); \
 	$(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module $(BENCH_LANES_TOP) \
 	  -GLANES=$(BENCH_LANES_COUNT) -Mdir $(BENCH_LANES_DIR)/obj -o bench --build-jobs $(BENCH_LANES_JOBS) \
-	  $(BENCH_LANES_DIR)/cells.v $(BENCH_LANES_RTL_FILES) $(BENCH_MACRO_MODELS) $(BENCH_LANES_FILES) \
+	  $(BENCH_LANES_DIR)/cells.v $(BENCH_LANES_COPY) $(BENCH_MACRO_MODELS) $(BENCH_LANES_FILES) \
 	  > $(BENCH_LANES_DIR)/build.log 2>&1 \
 	  || { tail -n 20 $(BENCH_LANES_DIR)/build.log; echo "bench-lanes: the bench did not build"; exit 1; }; \
 	echo "bench-lanes build $$(( $$(date +%s) - start )) s" | tee $(BENCH_LANES_DIR)/build.runtime

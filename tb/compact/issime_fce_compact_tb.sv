@@ -1,5 +1,8 @@
 // Token compaction testbench of issime_fce
 
+// LANES must equal the design's own, which INFO confirms. The sign-off
+// command's mutant netlists carry no parameters, so the design is not
+// overridden from here.
 module issime_fce_compact_tb #(
   parameter int LANES = 8
 );
@@ -91,9 +94,7 @@ module issime_fce_compact_tb #(
 
   assign ahb_hready = data_phase_select ? ahb_hreadyout : 1'b1;
 
-  issime_fce #(
-    .LANES(LANES)
-  ) dut (
+  issime_fce dut (
     .core_clk,
     .core_rst_n,
     .fabric_clk,
