@@ -464,7 +464,8 @@ as group B's. From there the output adder works as in any other tile.
 For example, with mask 0x1E tokens 1, 2, 3 and 4 sit in slots 4 to 7 and use
 term slots 0 to 3. Slot 7 holds token 4 and starts the second sum, and slot 6
 closes the first, which is (g[1] x h[1] + g[2] x h[2]) + g[3] x h[3]. The
-first sum is complete 2 edges before the second at 8 lanes.
+first sum is complete 2 edges before the second at 8 lanes, and 4 edges
+before it at 4 lanes.
 
 Two kinds of compacted tile have one sum only. With no token of group B (0x0F
 for example) the single sum is taken as group B's, and group A's part is +0.
