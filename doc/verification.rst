@@ -53,9 +53,16 @@ run of both testbenches on RTL 0575490 and on d24a114. The current RTL's
 output stage is 0575490's again (d24a114 moved group A's hold registers
 onto the adder's gate, and that was taken back for its power). The
 sign-off run of release 1.1 on RTL 950ecbe (layout r11) passed bench (16 of
-16 items, both testbenches), coverage (99.7% of lines, 98.7% of branches)
-and mutants (29 of 30 and 17 of 20), the same figures as on 0575490, and
-``make bench-masks`` passed all 70 masks. Its four survivors are mutants
+16 items), coverage (99.7% of lines, 98.7% of branches) and mutants (29 of
+30 and 17 of 20), the same figures as on 0575490, and ``make bench-masks``
+passed all 70 masks. The bench check builds the top-level testbench alone.
+The sign-off command runs the compaction testbench in the coverage and
+mutants checks, and at a release the bars bind on the top-level testbench
+alone. The release run of 1.1.1 (RTL 1c1f382, ``--release``) gave bench 16
+of 16, coverage 99.7% and 98.7%, and mutants 28 of 30 and 17 of 20 on the
+top-level testbench alone. Its survivors were 8 (a bit of
+``u_hidden_in.target`` inverted, which the compaction testbench's
+ignored-target tiles catch), 26, 96, 97 and 106. Its four survivors are mutants
 26, 96, 97 and 106 of the table below.
 
 With the extra bench, the mutants of the sign-off run on RTL 0575490, and

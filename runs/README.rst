@@ -384,6 +384,17 @@ r10 are on the 1.6:1 outline, the runs before them on 1.78:1.
      - 92,846 placed
      - 12,992
      - 56.6%
+   * - r11, rebuilt
+     - 1c1f382
+     - final, from an empty build folder (release 1.1.1)
+     - +1.41
+     - 0
+     - +3.4 ps (all modes and corners)
+     - 0
+     - 0 router violations, DRC pass; SIGNOFF PASS with ``--release``
+     - 92,846 placed
+     - 12,992
+     - 56.6%
 
 RTL freeze
 ----------
@@ -497,3 +508,8 @@ Records
 - ``release-1.0.2.rst``: release 1.0.2 on r10's layout, with half-load power
   at all 70 token masks with four active tokens (68 miss the limit, the
   worst 65.1% at 0x1E) and the power by unit and by clock gate.
+- ``release-1.1.rst``: release 1.1 on r11, with its sign-off and release
+  runs and the before-and-after table against r10.
+- ``release-1.1.1.rst``: release 1.1.1, r11 rebuilt from an empty build
+  folder after the 4-lane mend of the output stage, whose 8-lane netlist is
+  unchanged, with the 4-lane fault before and after and the release run.
