@@ -33,16 +33,55 @@ testbench and its cases are frozen as they were at release 1.0.2, and the
 change passes them unchanged: the twelve runs, and the 70 masks of
 ``make bench-masks``, all with ``row_cycles`` 4,096. A second testbench,
 ``tb/compact/issime_fce_compact_tb.sv``, covers what compaction adds. The
-sign-off command runs it as an extra bench of the same top, with eleven
+sign-off command runs it as an extra bench of the same top, with twelve
 runs: compacted tiles of every split at H = 64 and at H = 1,024 with the row
 time of full load, one to three and five to seven active tokens, inactivity
 by ignore index, back-to-back tiles that compact differently, core reset in
 a freeze with a compacted mask, gaps in the hidden stream around the target
-beats, and every compacted tile with tokens in both token groups at H = 64.
+beats, every compacted tile with tokens in both token groups at H = 64, and
+the loss queue across a fabric reset (``loss_abort``).
 Its runs, its cases and the broken RTL copies that each run was seen to fail
 on are listed in ``tb/compact/README.rst``. The sign-off command builds it at
-8 lanes, and ``make bench-lanes`` builds it at 4 lanes and runs its
-compaction runs there, which must give the same bits.
+8 lanes, and ``make bench-lanes`` builds it at 4 lanes and runs all twelve
+there, which must give the same bits.
+
+Loss queue across an abort
+--------------------------
+
+The top-level testbench aborts tiles by fabric reset only while the loss
+queue is empty, and with the loss sink always ready the queue never holds a
+word behind the one on offer. A fault in the queue's abort then shows at no
+port in its runs: an abort that set the read pointer to 1 instead of 0 (in
+``fce_loss_out``) passes all twelve. The compaction testbench's
+``loss_abort`` run holds the loss sink not ready from ``START`` until pass 2,
+which starts only once all 8 loss words are queued, aborts tiles by fabric
+reset with the queue full and part-drained, and then queues the next tile's
+8 words the same way: they must leave in token order, and after each reset
+the word on offer must be the only one delivered.
+``make bench-loss-fault`` builds the compaction testbench on three RTL
+copies, each with one fault in the queue's abort
+(``tests/faults/break_loss_queue.py``), and passes only when ``loss_abort``
+fails on each with the message of the check meant to catch it. It is not in
+CI, since each copy is a Verilator build of its own (about 5 minutes, three
+side by side with ``make -j3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change in the abort
+     - ``loss_abort`` fails on
+   * - ``read_pointer``
+     - Read pointer set to 1 instead of 0
+     - Loss word 1 of the tile after the first abort, which is token 2's
+   * - ``drop_offer``
+     - The word on offer dropped
+     - No loss word on offer after the reset (and the stream checker's
+       valid falling before the word is taken)
+   * - ``keep_ring``
+     - The word count kept
+     - A timeout before pass 2 of the next tile: the queue's count never
+       falls, so the queue stays busy and the abort never ends
 
 Every weight and hidden buffer wrapper asserts, on the ungated clock, that
 each read or write finds its clock enable on. The assertion failed in the

@@ -6,7 +6,7 @@ BENCH_LANES_DIR ?= build/bench_lanes/lanes$(BENCH_LANES_COUNT)
 BENCH_LANES_RTL ?= rtl
 BENCH_LANES_JOBS ?= 4
 # A run is a test name, with :SEED for a seed other than the bench's default.
-BENCH_LANES_RUNS ?= rows rows_wide sparse ignored sequence both_groups core_reset:1 core_reset:2 gaps:1 gaps:2 gaps:3
+BENCH_LANES_RUNS ?= rows rows_wide sparse ignored sequence both_groups core_reset:1 core_reset:2 gaps:1 gaps:2 gaps:3 loss_abort
 BENCH_LANES_TOP := issime_fce_compact_tb
 BENCH_LANES_BIN := $(BENCH_LANES_DIR)/obj/bench
 BENCH_LANES_FILES = $(shell $(PYTHON) -c 'import sys, tomllib; \

@@ -8,14 +8,15 @@ gds = "build/issime_fce/final.gds"
 
 # token compaction: compacted tiles at small and full hidden sizes, the
 # ignore index, back-to-back tiles, core reset in a freeze, stream gaps and
-# every compacted tile with tokens in both groups
+# every compacted tile with tokens in both groups; and the loss queue across a
+# fabric reset with words queued
 [[extra_bench]]
 top = "issime_fce_compact_tb"
 files = ["tb/fce_stream_checker.sv", "tb/fce_ahb_checker.sv", "tb/compact/issime_fce_compact_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=rows", "+test=rows_wide", "+test=sparse", "+test=ignored", "+test=sequence",
             "+test=both_groups", "+test=core_reset +seed=1", "+test=core_reset +seed=2",
-            "+test=gaps +seed=1", "+test=gaps +seed=2", "+test=gaps +seed=3"]
+            "+test=gaps +seed=1", "+test=gaps +seed=2", "+test=gaps +seed=3", "+test=loss_abort"]
 
 # modes: functional and scan shift
 [[mode]]

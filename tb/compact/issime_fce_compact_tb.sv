@@ -457,6 +457,7 @@ module issime_fce_compact_tb #(
   bit loss_enable = 0;
   bit loss_rearm = 0;
   int loss_low_permille = 0;
+  bit loss_hold = 0;
   longint loss_done_cycle = 0;
 
   function automatic void take_loss();
@@ -480,7 +481,7 @@ module issime_fce_compact_tb #(
     end
     if (checks_on && loss_valid && loss_ready)
       take_loss();
-    loss_ready <= $urandom_range(999) >= loss_low_permille;
+    loss_ready <= $urandom_range(999) >= loss_low_permille && !loss_hold;
   end
 
   // AHB-Lite master, one transfer at a time
@@ -669,6 +670,7 @@ module issime_fce_compact_tb #(
     grad_low_permille = 0;
     loss_low_permille = 0;
     grad_hold = 0;
+    loss_hold = 0;
   endtask
 
   // tiles
@@ -707,6 +709,7 @@ module issime_fce_compact_tb #(
     grad_enable = 0;
     loss_enable = 0;
     grad_hold = 0;
+    loss_hold = 0;
   endtask
 
   task automatic configure();
@@ -1070,6 +1073,87 @@ module issime_fce_compact_tb #(
     end
   endtask
 
+  // The loss queue across an abort. With the loss sink held low, pass 2
+  // starts only once all 8 loss words are in the loss queue, so at the first
+  // gradient beat the queue is full. A fabric reset then keeps only the word
+  // on offer, and the next tile's words, queued behind the held sink again,
+  // must leave in token order.
+
+  // fabric reset with no transfer on the bus, after which the bench expects
+  // only the output beats that were on offer once the abort has reached the
+  // core
+  task automatic fabric_reset_abort();
+    longint fall_cycle;
+    logic [31:0] status;
+    weight_steady = 0;
+    hidden_steady = 0;
+    @(posedge fabric_clk);
+    #(phase(fabric_period));
+    fabric_rst_n = 0;
+    fall_cycle = core_cycle;
+    fabric_cycles($urandom_range(8, 5));
+    @(posedge fabric_clk);
+    #(phase(fabric_period));
+    fabric_rst_n = 1;
+    while (core_cycle < fall_cycle + 30)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    start_issued = 0;
+    grad_total = grad_taken + int'(grad_tvalid);
+    loss_total = loss_taken + int'(loss_valid);
+    ahb_read(ADDR_STATUS, status);
+    if ((status & (STATUS_BUSY | STATUS_DONE)) != 0)
+      fail($sformatf("tile %s: STATUS 0x%0h after a fabric reset, expected BUSY and DONE clear", case_name, status));
+  endtask
+
+  task automatic queue_losses();
+    loss_hold = 1;
+    start_tile();
+    wait_for("pass 2 with the loss queue full", tile_budget(), grad_taken, 1);
+  endtask
+
+  // The sink takes the given number of words from the full queue before the
+  // reset, so that the abort finds the queue's pointers there.
+  task automatic abort_queued(input string name, input int taken);
+    clean_streams();
+    load_case(name);
+    configure();
+    arm_tile();
+    queue_losses();
+    if (taken > 0) begin
+      loss_hold = 0;
+      wait_for("loss words from the full queue", 100, loss_taken, taken);
+      loss_hold = 1;
+    end
+    fabric_reset_abort();
+    if (loss_total != loss_taken + 1)
+      fail($sformatf("tile %s: fabric reset with %0d loss words taken and the rest queued: no loss word on offer after it",
+                     case_name, loss_taken));
+    loss_hold = 0;
+    core_cycles(100);
+    if (grad_taken != grad_total || loss_taken != loss_total)
+      fail($sformatf("tile %s: an output beat on offer at the fabric reset was not delivered", case_name));
+    $display("%0.3f ns: tile %s aborted with the loss queue full and %0d words taken", $realtime, case_name, taken);
+  endtask
+
+  task automatic run_queued(input string name);
+    clean_streams();
+    load_case(name);
+    configure();
+    arm_tile();
+    queue_losses();
+    loss_hold = 0;
+    finish_tile();
+  endtask
+
+  task automatic test_loss_abort();
+    abort_queued("compact_small", 0);
+    run_queued("compact_small_1e");
+    abort_queued("compact_small_e1", $urandom_range(6, 1));
+    run_queued("compact_small");
+    run_queued("compact_small_0f");
+  endtask
+
   initial begin
     real fabric_phase;
     logic [31:0] info;
@@ -1106,6 +1190,7 @@ module issime_fce_compact_tb #(
       "core_reset": test_core_reset();
       "gaps": test_gaps();
       "both_groups": test_both_groups();
+      "loss_abort": test_loss_abort();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     end_run();
