@@ -513,3 +513,7 @@ Records
 - ``release-1.1.1.rst``: release 1.1.1, r11 rebuilt from an empty build
   folder after the 4-lane mend of the output stage, whose 8-lane netlist is
   unchanged, with the 4-lane fault before and after and the release run.
+- ``loss_abort.rst``: the function checks of the sign-off command, ``make
+  bench-lanes`` and ``make bench-loss-fault`` on commit b4c28d8, which adds
+  the compaction testbench's run of the loss queue across an abort; no
+  layout was built.
