@@ -1,11 +1,12 @@
-Loss queue across an abort: function checks of commit b4c28d8
-==============================================================
+Loss queue across an abort: checks of commits b4c28d8 and e7ac64e
+=================================================================
 
 The compaction testbench's twelfth run, ``loss_abort``, on the tree of
 commit b4c28d8, with the RTL of release 1.1.1 unchanged. What it covers is
 in the verification notes (``doc/verification.rst``, Loss queue across an
-abort). No layout was built for these runs, and the gate-level simulations
-were not run.
+abort). The function checks below ran on the RTL alone. The last section
+is the sign-off command's release run on r11 rebuilt at e7ac64e, whose
+flow inputs are those of release 1.1.1.
 
 Sign-off command, function checks
 ---------------------------------
@@ -65,3 +66,37 @@ The first error of each run:
 Each copy also ran the compaction testbench's other eleven runs and the
 top-level testbench's twelve (the latter on a separate build of each
 copy), and all of those passed.
+
+Whole sign-off on r11 rebuilt
+-----------------------------
+
+``make gds`` in an empty build folder, with the flow inputs of e7ac64e
+(the same as release 1.1.1's), ``THREADS=8``, from 22:50 to 02:29 UTC
+(3 h 39 min; detailed route 3,665 s, global route 1,717 s, ``shift_eco``
+1,434 s). ``synth.v`` is byte-identical to release 1.1.1's (sha256
+724a2b35...). The ``clock_split``, ``clock_eco``, ECO timing and
+``shift_eco`` reports are identical to ``r11_route/``'s, global route gives
+-152.57 ps setup, -17.53 ps hold and -13,388.98 ps TNS, and the final
+database +1.41 ps setup and +3.39 ps hold, as in r11's record.
+
+``signoff run signoff/issime_fce.toml -j 12 --release`` on it at e7ac64e
+(02:30 to 03:09 UTC)::
+
+   PASS  bench        16 of 16 items passed, 91 s
+   PASS  coverage     3 of 3 items passed, 158 s
+   PASS  mutants      2 of 2 items passed, 323 s
+           note: survivor 8 (all): rtl/fce_hidden_in.sv:177: u_hidden_in.target[155] inverted (Yosys's $dff, pin Q, bit 27 of 32)
+           note: survivor 26 (all): rtl/fce_fp32_add.sv:222: u_dot.g_pair[2].u_add.mid_near_diff[1] stuck at 0 in 'byte_zeros[index] = 3'(7 - bit_index);', in the logic of u_dot.g_pair[2].u_add.byte_zeros
+           note: survivor 96 (control): rtl/fce_cdc.sv:203: u_cdc.running stuck at 1 in 'running && tile_done', in the logic of u_cdc.held_frame_error
+           note: survivor 97 (control): rtl/fce_dot.sv:248: u_dot.tree_enable stuck at 1
+           note: survivor 106 (control): rtl/fce_cdc.sv:183: 'confirm == 3'd3' inverted in 'idle && request_sync && confirm == 3'd3', in the logic of u_cdc.capture
+   PASS  gatesim      24 of 24 items passed, 523 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_row_cycles=4096 bench_idle_end_ns=4123 synth_cells=86272 die_area_um2=68797 core_area_um2=67364 cell_area_um2=12992 wire_length_um=7.8222e+05 power_mw=67.398 period_ns=1 setup_slack_ns=0.001406 hold_slack_ns=0.003391 timed_endpoints=51284 exceptions=17 excepted_endpoints=429 max_delays_ns=1
+   SIGNOFF PASS issime_fce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed as well (lines above are a selection). Mutants:
+28 of 30 and 17 of 20, coverage 99.7% and 98.7%. The release run ran the
+top-level testbench alone: its mutants folder holds one bench, and none of
+its logs names ``loss_abort``. The views and the own checks of ``make
+signoff`` were not run on this rebuild.
